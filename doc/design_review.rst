@@ -1,0 +1,89 @@
+Castro-QLG design review
+========================
+
+The plan was reviewed twice against the requirements, once before design work and once more from the requirements and the plan alone. Each row is a fault shown by a failing case, with its fix and the test or run that covers it. Rows DR-1 to DR-11 come from the first review and R2-1 to R2-4 from the second. The bench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An idle partition with its gate closed and a hold-off of 0 gets a lone EXPORT. The gate passes two edges, the boundary register takes the operation, but ``stat_busy`` is still 0, so the next edge is gated and the operation never reaches the queue. The core hangs.
+     - high
+     - The gate stays open for 4 cycles after the last operation, beat or credit for the partition leaves the top, and the programmed hold-off adds to that.
+     - run ``gating``: hold-off 0, lone operations to idle quads, each must complete
+   * - DR-2
+     - Thirteen ATTR operations with mask 0xFF, and the interpolator sends all of quad 0's beats first. Quad 0's FIFO fills, the skid blocks behind it, the other quads wait for beats and return no credits, and both ports stop.
+     - high
+     - The interface requires every beat of one ATTR operation, quads in any order, before any beat of a later one. The bench asserts the rule on itself.
+     - run ``attr_order``: many ATTR operations, quads shuffled within each, all ports busy
+   * - DR-3
+     - With every boundary registered, a partition sees its gather stage's ready a cycle late, so a beat is taken twice or dropped. The output skid has the same fault against ``exp_ready`` and ``lod_ready``.
+     - high
+     - Partitions send on credits into 2-entry buffers in the column stages, and the output skids take the ready straight from the pin.
+     - run ``backpressure``: random ready patterns on both ports, every beat once and in each quad's order
+   * - DR-4
+     - FORCE_ON and HOLDOFF are set and the core alone is reset. The core's copies clear while AHB still reads the old values, and a write during a long core reset waits for an acknowledge held in reset, so the bus hangs or the write is lost.
+     - high
+     - Each domain's reset reaches the other, both ends of every handshake idle while either is in reset, core-side accesses during a core reset end with ERROR, and the fabric side sends every control register again when the core leaves reset.
+     - runs ``core_reset`` and ``fab_reset``: a write during the other domain's reset, read-back after it, an access in the first cycle after each reset
+   * - DR-5
+     - FMA B reads R5 five operations after FMA A writes it. An interlock that holds B until A leaves the pipeline makes every dependent pair lose a cycle, so the measured latency becomes 10.
+     - high
+     - The interlock tracks each row up to its own write edge, and the decision for an RD edge is made in the cycle before it.
+     - run ``latency``: a dependent chain at exactly one operation per 10 cycles, no stall at a distance of five
+   * - DR-6
+     - DERIV R4 writes banks 0 and 1 at edge 12 and the next FMA, R8, needs bank 0 at 11 and bank 1 at 12, so one issue slot is lost.
+     - medium
+     - DERIV writes at edge 11 and defers a row whose bank is taken to 12. ATTR beats ride the FMA pipe and write at 9 and 10.
+     - run ``latency``: a mixed FMA, DERIV and ATTR stream with no lost slot
+   * - DR-7
+     - An LOD in slot 2 with mask 0x81 sends beats from quads 0 and 7 in either order, and the texture unit can't tell them apart, nor two slots' LODs.
+     - medium
+     - ``lod_data`` has fixed fields for the quad index, the slot, the live mask and the target.
+     - run ``deriv_lod``: LOD over several slots and masks, every field checked
+   * - DR-8
+     - 8 partitions of 8 chains make 64 chains, but 15 top chains of four each hold only 60.
+     - medium
+     - All 16 top chains run through four partition chains, and the ``fab_clk`` registers are appended to chain 15 behind a lockup latch.
+     - scan shift simulation through every chain at both levels (not written yet)
+   * - DR-9
+     - A partition of about 93.5 x 84.5 um with the 67.2 um bank block stacked above both pipes leaves 17.3 um of height, about 1,600 um^2, for 3,200 um^2 of cells at 54%.
+     - high
+     - Pipe 0 west and pipe 1 east of the bank block, the queues and issue in the north strip, and the derivative network and buffers in the south strip.
+     - placement of ``qlg_quad`` at 54%, its layout picture and the floorplan check
+   * - DR-10
+     - With 12 um gaps the partitions reach the die's ends, and 210 east pins must fit the center channel's 12 um on M4 and M6, beside the gather wires.
+     - medium
+     - 6 um gaps between partitions free a 9 um strip at each end, and the side pins spread along the whole edge and run vertically on M5 and M7 to the center channel.
+     - top pin placement, and global route with no overflow at the channel ends
+   * - DR-11
+     - The top's 2,600 flops are ungated, so the group reaches 92% only by a point and the top alone has 0%.
+     - medium
+     - The top's skids, broadcast registers, gather stages and AHB registers load through clock gates on their load enables.
+     - the gated-flop script, per level and over both levels (not written yet)
+   * - R2-1
+     - The core is busy and an export beat waits with ``exp_ready`` low when only ``fab_rst_n`` falls. A rule that idles every data port while either domain is in reset withdraws ``exp_valid`` before the beat is taken, and the skid can then discard a beat that nobody received.
+     - high
+     - Only the core reset idles the operation, attribute, export and LOD ports. A fabric reset idles only the crossings and the AHB port.
+     - run ``fab_reset``: traffic through a fabric reset with the readies low and high, every beat once
+   * - R2-2
+     - The master starts a write in the first ``fab_clk`` cycle after ``fab_rst_n`` rises, while the synchronized reset still holds the slave. With ``ahb_hreadyout`` at 1 the address phase is taken, ignored, and ends with OKAY, so the write is lost.
+     - high
+     - ``ahb_hreadyout`` stays low until the fabric internal reset has ended, and the interconnect holds ``ahb_hready`` low with it.
+     - run ``fab_reset``: a write in the first cycle after the reset ends, then read back
+   * - R2-3
+     - a = 0x3F7FFFFF, b = 0x00800000, c = 0. Rounding to 24 bits and then flushing gives +0, and a reference that rounds on the denormal grid gives 0x00800000, so the model and the design can disagree on a case that random operands almost never reach.
+     - medium
+     - The rule is to round to 24 bits with an unbounded exponent and then flush a magnitude below 2^-126. The model and the pipes follow it.
+     - run ``deriv_lod``: this operand set as a directed case
+   * - R2-4
+     - Software sets FORCE_ON, and ``core_rst_n`` falls for 2 ns. A ``core_clk`` edge samples it, but the pulse can fall between two ``fab_clk`` edges, so the fabric side never sees it, never idles its end of the handshakes and never sends FORCE_ON again.
+     - high
+     - Each domain holds its internal reset until the other domain has returned an acknowledgement through a synchronizer, and only then releases the crossings.
+     - run ``core_reset``: a one-cycle core reset, then FORCE_ON read back and in effect

@@ -1,0 +1,278 @@
+Castro-QLG specification
+========================
+
+Castro-QLG is the fragment lane group of a GPU shader core. It executes the core's pixel shader arithmetic on a 32-pixel warp held as eight 2x2 quads, helper pixels included. Each of the GPU's twelve shader cores contains one group. The group has eight quad partitions (``qlg_quad``), each with two FP32 FMA pipes, four register banks, an operand collector and a derivative network, and a top level (``qlg_top``) that broadcasts operations and attributes, gathers results onto the export and LOD ports, gates the partitions' clocks and serves a 32-bit AHB-Lite register port. The group is built in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C). The ports, beats and registers are defined in *Castro-QLG interface*.
+
+Execution model
+---------------
+
+A quad is a 2x2 pixel block. Pixels 0 and 1 form the top row (row 0), and pixels 2 and 3 the bottom row (row 1). Each partition holds one quad in each of eight slots, so the group holds a warp of 32 pixels in every slot. An operation names a slot and carries an 8-bit quad mask. Every partition whose mask bit is set executes the operation on its own quad in that slot, and the others never see it.
+
+A partition's two FMA pipes process the top row in one cycle and the bottom row in the next. Pipe 0 computes pixels 0 and 2 and pipe 1 pixels 1 and 3. A busy partition therefore retires one operation every two cycles, and eight busy partitions perform 16 FMAs per cycle. At full load the operation port carries one operation every two cycles, each with all eight mask bits set.
+
+Each partition has 256 quad registers, 32 in each slot. Register R is {slot, register}, eight bits. Operations on one partition take effect in program order.
+
+Operation classes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Effect on each quad in the mask
+   * - FMA
+     - d = sat(m(a) * m(b) + m(c)) for every pixel
+   * - DERIV
+     - The FMA result t, then the derivative selected by the deriv field across the quad, written to d
+   * - LOD
+     - The FMA result t, then coarse ddx and ddy. One LOD beat leaves, and no register is written.
+   * - ATTR
+     - d takes the partition's next attribute beat, bit for bit
+   * - EXPORT
+     - Register a leaves on the export port with its target. Helper pixels are zeroed and a quad with no live pixel sends no beat.
+   * - MASK
+     - The slot's helper mask takes the partition's own nibble of the immediate
+   * - NOP
+     - Nothing
+
+A source field selects either a register of the slot or the operation's immediate. The modifier m applies the absolute value first and then the negation, to the bit pattern. The helper mask of every slot is 0 (all pixels live) after a core reset. Helpers are written like live pixels and take part in every derivative, but never export.
+
+Arithmetic
+----------
+
+Numbers are IEEE 754 binary32 with these rules, which the reference model and the pipes share.
+
+#. Modifiers are applied first. A denormal input is then replaced by a zero of the same sign.
+#. The result is the canonical NaN (0x7FC00000) when any input is a NaN, when the product is infinity times zero, and when an infinite product meets an infinite addend of the other sign. No input is signalling and no flags are kept.
+#. Otherwise the exact value m(a) * m(b) + m(c) is rounded once, to nearest with ties to even, to a 24-bit significand with an unbounded exponent range.
+#. A rounded magnitude below 2^-126 becomes a zero with the sign of the exact value. A rounded magnitude of 2^128 or more becomes an infinity with that sign.
+#. An exact zero sum follows IEEE 754 for round to nearest: x + (-x) is +0, the sum of two negative zeros is -0, and a zero product has the exclusive OR of its factors' signs.
+#. Saturation, when selected, comes last. A NaN becomes +0, any value with the sign bit set becomes +0, and a value above 1.0 becomes 1.0.
+
+Rule 4 flushes after rounding, not before it. With a = 0x3F7FFFFF, b = 0x00800000 and c = 0 the exact product, 2^-126 - 2^-150, needs no rounding and lies below 2^-126, so the result is +0. Rounding on the denormal grid first would give 0x00800000, so a reference built from a library fmaf and a flush disagrees here. The bench checks this case.
+
+Derivatives are differences of FMA results, x - y, under the same rules without saturation. With t0 to t3 the FMA results of pixels 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deriv
+     - d0
+     - d1
+     - d2
+     - d3
+   * - 0, coarse ddx
+     - t1 - t0
+     - t1 - t0
+     - t1 - t0
+     - t1 - t0
+   * - 1, coarse ddy
+     - t2 - t0
+     - t2 - t0
+     - t2 - t0
+     - t2 - t0
+   * - 2, fine ddx
+     - t1 - t0
+     - t1 - t0
+     - t3 - t2
+     - t3 - t2
+   * - 3, fine ddy
+     - t2 - t0
+     - t3 - t1
+     - t2 - t0
+     - t3 - t1
+
+An LOD operation forms ddx = t1 - t0 and ddy = t2 - t0 and sends the exponent and leading fraction bits of the larger magnitude, as the interface's LOD beat table gives. An ATTR move writes the beat's bits unchanged, NaNs and denormals included.
+
+Partition pipeline
+------------------
+
+Edges are counted from the edge at which the top row's bank read is clocked into the macros. The bottom row follows one edge later in every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - RD
+     - read address and enable clocked into the banks
+   * - 1
+     - OC
+     - read data through the bank-to-operand crossbar into the collector
+   * - 2 to 7
+     - F1 to F6
+     - modifiers and input flush, radix-4 Booth recoding and compressor tree, addend alignment, carry-propagate add with leading-zero count, normalization, rounding, flush and saturation
+   * - 8
+     - WB
+     - write-port register: bank, address and data
+   * - 9
+     - WR
+     - bank write of the top row (the bottom row at 10)
+   * - 9 to 10
+     - D1, D2
+     - the two subtractors form the derivatives from the held top row and the bottom row, into the write-port register at 10
+   * - 11 or 12
+     - WR
+     - both rows of a DERIV result are written at 11; a row whose bank is taken at 11 is written at 12
+
+A register-bank read therefore reaches the FMA result written in exactly 9 cycles, the specification's limit, and the derivative result written in 11 or 12 cycles, within the limit of 12. Both limits are fixed by the compiler's scheduling model, so no stage can be added to absorb a timing problem.
+
+The multiplier and the adders are written as structures (Booth recoding, a compressor tree and parallel-prefix adders), because Yosys maps ``*`` and ``+`` on wide vectors to slow chains. The top row's FMA result is held one cycle so that the subtractors see both rows.
+
+Register banks and operand collector
+------------------------------------
+
+Each partition has four ``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits) behind the wrapper ``qlg_bank``. A word holds one row of one register, the left pixel in bits 31:0 and the right pixel in bits 63:32. Row w of register R lives in bank (R[1:0] + w) mod 4 at address {R[7:2], w}, so the two rows of a register always lie in different banks.
+
+Three sources with distinct R[1:0] read in one cycle per row. Sources that share R[1:0] cost the collector one extra cycle per row, a repeated source is read once, and an immediate needs no read. The collector holds the words read early and the row enters F1 after its last read, so the latency counts from that read. FMA and ATTR results write their rows at edges 9 and 10 and a steady stream uses one bank write per cycle. A bank's read and write enables are low whenever it has no access, so an idle quad keeps its SRAMs disabled.
+
+Issue stage
+-----------
+
+The issue stage takes the head of the eight-entry operation queue. It interlocks per register row. An operation waits while a row that it reads or writes is still to be written by an operation in flight, and there is no bypass. A row counts as in flight up to its write edge, and a read of it can be clocked at the next edge. The decision for a row's RD edge is made in the cycle before that edge. So an operation placed five operations (ten cycles) after the FMA that feeds it issues without a stall, and so does one placed seven operations after a DERIV.
+
+Before issue the stage also secures everything that could stall the pipe later: the attribute beat of an ATTR, an entry in the export or LOD buffer, and the write cycles. It keeps a reservation of future write cycles per bank. FMA and ATTR writes have fixed latency. A DERIV reserves edge 11 for both rows, and a later FMA or ATTR that needs one of those banks at that edge takes it, moving the DERIV row to edge 12, which is always free then. A stream of any mix of classes therefore never loses an issue slot to a write collision. Nothing stalls after the bank read.
+
+EXPORT reads both rows of register a and MASK and NOP take one cycle. The LOD beat and the export beat enter partition buffers whose space was reserved at issue, and leave on credits from the top.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Job
+   * - operation input and dispatch
+     - north channel, center
+     - 2-entry skid with a registered ``op_ready``. An operation leaves when every partition in its mask has an op-queue credit (8 per partition).
+   * - attribute input and dispatch
+     - north channel, center
+     - 2-entry skid. A beat leaves for partition ``attr_quad`` when that partition has an attribute credit (4 per partition).
+   * - broadcast registers
+     - north channel (row N), south channel (row S)
+     - one register stage per row, fed vertically on M7 for row S
+   * - export gather
+     - center channel
+     - one stage per partition column, round robin among upstream and the column's two partitions, flowing east to a 2-entry output skid. Each partition sends on credits into a 2-entry buffer in its column stage. The skid takes ``exp_ready`` straight from its pin.
+   * - LOD gather
+     - center channel
+     - the same, 64 bits wide, with ``lod_ready``
+   * - gating controller
+     - center channel, beside each column tap
+     - one clock gate per partition
+   * - AHB-Lite slave and crossings
+     - west end of the center channel
+     - control, status and counters on ``fab_clk``, with request and acknowledge handshakes to ``core_clk``
+   * - reset control
+     - west end of the center channel
+     - one synchronizer per domain with a test-mode bypass, and the reset handshake between the domains
+
+A partition's clock gate is enabled while any of these holds: its FORCE_ON bit, the core reset and the 16 cycles after it, an operation, beat or credit for it inside the top or in the 4 + HOLDOFF cycles after the last one left the top, and its own ``stat_busy``. The fixed window of 4 cycles covers the partition's boundary register, its queue write and the return of ``stat_busy``, so a lone operation sent to an idle partition is never frozen in its boundary register. The enable is raised one cycle before the broadcast register that feeds the partition is loaded. The top's own skids, broadcast registers, gather stages and AHB registers load through clock gates on their load enables.
+
+Resets and crossings
+--------------------
+
+Each reset pin is synchronized by two flops in its own domain, and ``test_mode`` bypasses the synchronizer. A domain holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer, so a reset pulse that meets one edge of its own clock still resets both ends of every handshake. Only the core reset idles the core's data ports. A fabric reset idles the crossings and the AHB port, holding ``ahb_hreadyout`` low until the fabric internal reset has ended. Control values cross from the fabric side in a request and acknowledge handshake with the data held stable while the request is up, and status and counters return the same way. When the core leaves reset, the fabric side sends every control register again. The outcomes seen at the ports are in the interface's reset table.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Reaches
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - every partition through its gate, the top's core logic
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - 10 ns, in phase with ``core_clk``
+     - the AHB slave and its side of the crossings
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, with 5% on-chip variation early and late on cells and nets and 10% on the SRAMs, whose Liberty view is typical only. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with the partitions in two rows of four. Three horizontal channels of 12 um hold the top's logic: north (above row N), center (between the rows) and south (below row S). Gaps of 6 um between the partitions of a row hold no cells. A strip of about 9 um at each end of the die carries the side pins vertically on M5 and M7 to the center channel, so the east and west pins spread along the whole edge. Row N is placed R0 with its input edge north. Row S is mirrored (MX), so its input edge faces the south channel, and both rows' output edges and clock pins face the center channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Carries
+   * - north
+     - operations and attributes, at the center
+   * - east
+     - export and LOD, along the edge
+   * - west
+     - AHB-Lite, ``fab_clk``, ``fab_rst_n`` and the test ports, along the edge
+   * - south-west corner
+     - ``core_clk`` and ``core_rst_n``
+
+Inside a partition, in its own frame, inputs enter on the north edge and outputs and the clock pin sit on the south edge. The four banks form a 2x2 block in the middle, 2 x 8.36 um plus a collector column wide and 2 x 33.6 = 67.2 um tall, with their pin edges facing the collector column between them. FMA pipe 0 lies west of the bank block and pipe 1 east of it, each fed by its half of the collector's words over the banks on M5 and M6. The operation queue and issue stage sit at the north edge, and the derivative network, writeback select and the export and LOD buffers at the south edge, where both pipes' results meet. A bank block stacked above both pipes would leave about 17 um of height for all the logic, so the pipes flank it.
+
+The partition's size follows from its synthesized area at 54% utilization of cells and macros. The four macros take 4 x 8.36 x 33.6 = 1,124 um^2. With the planned 26,000 cells of about 3,150 um^2, the partition needs (3,150 + 1,124) / 0.54 = 7,900 um^2, about 93.5 x 84.5 um. The die is then 4 x 93.5 + 3 x 6 + 2 x 9 = 410 um wide and 2 x 84.5 + 3 x 12 = 205 um tall. Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
+
+Clock plan
+----------
+
+``core_clk`` enters at the south-west corner, runs north on M7 to the center channel and then east as a balanced tree with four column taps. Each tap drives the gates of its column's two partitions, and each gate sits beside its partition's clock pin. The top's own registers hang on a branch delayed to match the partitions' internal insertion. The insertion delay is budgeted as 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against the specification's 600 ps. Skew is held within 100 ps across every ``core_clk`` register of both levels. Fine clock gates inside each partition gate every pipeline stage on its valid, so that at least 92% of all flops sit behind a gate. ``fab_clk`` reaches only the AHB slave and its side of the crossings.
+
+Power grid and IR drop
+----------------------
+
+A partition's grid has M1 rails and straps up to M6, and its supply pins are its M6 straps. The top adds M7 straps over and between the partitions and an M8 and M9 mesh fed by bumps. Bumps sit on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each landing about 20 um on its own rail's M9. Static IR drop is checked at the M9 points under each bump's landing.
+
+The specification allows 3% of the supply at 1.25 times full-load power, which is 2.4% at measured full load. The partition's grid gets 0.4% and the top grid 2.0%, because the drops of the two levels add. For IR each SRAM counts 3.0 mW when active and 0.1 mW when disabled.
+
+Scan
+----
+
+Scan is full, with ASAP7's SDFH flops, which have no asynchronous reset, so every register resets synchronously behind the reset synchronizers. Each partition has 8 chains. The top has 16 chains, and each runs through four partition chains (64 in all) and a share of the top's ``core_clk`` registers, with a lockup latch at every crossing between a partition and the top. The ``fab_clk`` registers are appended to chain 15 behind a lockup latch. No chain ends on a synchronizer's first stage.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - throughput
+     - 2 FMAs per quad per cycle, 16 for 8 quads
+   * - read to FMA result written
+     - 9 cycles
+   * - read to derivative result written
+     - 12 cycles
+   * - partition utilization
+     - 54%
+   * - channel width
+     - at most 12 um
+   * - core clock insertion delay and skew
+     - at most 600 ps and 100 ps
+   * - SLVT cells
+     - at most 28%
+   * - flops behind clock gates
+     - at least 92% of all flops of both levels
+   * - idle and two-quad power
+     - at most 15% and 40% of full-load standard-cell power
+   * - static IR drop
+     - 0.4% in the partition and 2.0% in the top grid at full load
+   * - cells
+     - partition about 26,000, top about 13,000, 221,000 placed in all with 32 SRAMs
+
+Full load is the sustained all-quad workload of the testbench, with every bank reading and writing. Power is measured from the testbench's idle, two-quad and full-load activity on the routed netlist.
+
+Verification
+------------
+
+The reference model (``model/qlg_model_pkg.sv``) is sequential. It applies each operation to every quad in its mask in program order, with the arithmetic above computed exactly on wide integers. The top-level testbench checks every export and LOD beat against it, and its runs are listed in the review table (*Castro-QLG design review*) beside the findings that they cover. The partition has its own short bench for gate-level and mutant runs.
