@@ -18,7 +18,7 @@ module qlg_fma_pipe (
 
   localparam int SUM_WIDTH = 76;
 
-  // F1 modifiers, classification, exponents, Booth recoding
+  // F1 modifiers, special cases, exponents, Booth recoding
 
   logic        a_sign;
   logic        b_sign;
@@ -93,7 +93,7 @@ module qlg_fma_pipe (
   assign special_zero = ~special_nan & ~special_inf & product_zero & c_zero;
   assign special_sign = special_inf ? (product_inf ? product_sign : c_sign) : (product_sign & c_sign);
 
-  // Recode the multiplier, zero digits give a zero product
+  // Recode the multiplier
   qlg_booth_encoder u_booth_encoder (
     .multiplier    ({~b_zero, b_fraction}),
     .digit_one     (digit_one),
@@ -101,15 +101,16 @@ module qlg_fma_pipe (
     .digit_negative(digit_negative)
   );
 
+  // Clear the digits for a zero product or a move. The addend then passes through the sum unchanged.
   assign keep_product = ~product_zero & ~in_move;
 
-  // Compute the addend shift, 50 minus the addend position above the product
+  // Compute the addend shift. Shift 0 puts the addend LSB 50 places above the product LSB.
   assign exponent_sum = {1'b0, a_exponent} + {1'b0, b_exponent};
   assign shift_raw = {2'b00, exponent_sum} - {3'b000, c_exponent} - 11'd100;
   assign addend_above = shift_raw[10];
   assign addend_below = ~shift_raw[10] & (shift_raw[9:0] > 10'd74);
 
-  // Clamp the shift; a zero product keeps the addend exact at the top
+  // Clamp the shift. An addend above the window or next to a zero product stays at the top.
   always_comb begin
     if (product_zero | addend_above) begin
       shift = 7'd0;
@@ -141,7 +142,7 @@ module qlg_fma_pipe (
   logic        f1_saturate;
   logic        f1_move;
 
-  // Register F1; a move parks operand a in the addend field
+  // Register F1, with a move word held in the addend field
   always_ff @(posedge clk) begin
     if (in_valid) begin
       f1_multiplicand <= {~a_zero, a_fraction};
@@ -183,12 +184,12 @@ module qlg_fma_pipe (
     .carry         (product_carry)
   );
 
-  // Align the addend, bits below the window collapse into a sticky bit
+  // Align the addend and collect the bits below the window
   assign addend_extended = {f1_addend[23:0], 74'd0};
   assign addend_shifted = addend_extended >> f1_shift;
   assign addend_sticky = |addend_shifted[23:0];
 
-  // Invert for subtraction; a move places its word below a leading one so that normalization keeps it
+  // Invert the addend for a subtraction. A move word goes below a leading one, so that normalization leaves it in place.
   assign addend_row = f1_move ? {2'b01, f1_addend, 42'd0}
                               : {2'b00, addend_shifted[97:24]} ^ {SUM_WIDTH{f1_subtract}};
 
@@ -258,7 +259,7 @@ module qlg_fma_pipe (
     .carry_out_plus_one()
   );
 
-  // Take the magnitude; the total lacks the +1 of a subtraction when the addend has a sticky tail
+  // Take the magnitude. A sticky tail on the addend takes the place of the +1 of the subtraction.
   assign total_negative = f2_subtract & total[SUM_WIDTH-1];
 
   always_comb begin
@@ -356,7 +357,7 @@ module qlg_fma_pipe (
   logic        round_bit;
   logic        sticky;
   logic        round_up;
-  logic [23:0] rounded;
+  logic [22:0] rounded;
   logic [9:0]  exponent_plus_one;
   logic [9:0]  rounded_exponent;
   logic        underflow;
@@ -384,7 +385,7 @@ module qlg_fma_pipe (
     .carry_out_plus_one(significand_full)
   );
 
-  assign rounded = round_up ? significand_plus_one : significand;
+  assign rounded = round_up ? significand_plus_one[22:0] : significand[22:0];
 
   // Step the exponent when rounding carries out
   assign exponent_plus_one = f4_exponent + 10'd1;
@@ -394,7 +395,7 @@ module qlg_fma_pipe (
   assign underflow = rounded_exponent[9] | (rounded_exponent == 10'd0);
   assign overflow = ~rounded_exponent[9] & (rounded_exponent >= 10'd255);
 
-  // Combine with the special results
+  // Merge with the special results
   assign special = f4_special_nan | f4_special_inf | f4_special_zero;
   assign result_nan = f4_special_nan;
   assign result_inf = f4_special_inf | (~special & ~f4_zero & overflow);
@@ -411,12 +412,12 @@ module qlg_fma_pipe (
   logic        f5_saturate;
   logic        f5_move;
 
-  // Register F5; a move takes its word back from below the leading one
+  // Register F5, taking a move word back from below the leading one
   always_ff @(posedge clk) begin
     if (f4_valid) begin
       f5_sign <= f4_move ? f4_normalized[73] : result_sign;
       f5_exponent <= f4_move ? f4_normalized[72:65] : rounded_exponent[7:0];
-      f5_fraction <= f4_move ? f4_normalized[64:42] : rounded[22:0];
+      f5_fraction <= f4_move ? f4_normalized[64:42] : rounded;
       f5_nan <= result_nan;
       f5_inf <= result_inf;
       f5_zero <= result_zero;

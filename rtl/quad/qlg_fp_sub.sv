@@ -10,7 +10,7 @@ module qlg_fp_sub (
   output logic [31:0] out_diff
 );
 
-  // D1 operand decode, both datapaths
+  // D1 decode, far and near datapaths
 
   logic        x_sign;
   logic        y_sign;
@@ -53,9 +53,8 @@ module qlg_fp_sub (
   assign special_zero = x_zero & y_zero;
   assign special_sign = special_inf ? (x_inf ? x_sign : ~y_sign) : (x_sign & ~y_sign);
 
-  logic [8:0] exponent_sum;
+  logic [8:0] difference_less_one;
   logic [8:0] exponent_difference;
-  logic [7:0] y_minus_x;
   logic [4:0] shift_sum;
   logic [4:0] x_shift;
   logic [4:0] y_shift;
@@ -67,21 +66,19 @@ module qlg_fp_sub (
   logic [7:0] big_exponent;
   logic [7:0] result_exponent;
 
-  // Compare exponents; x - y - 1 inverted gives y - x
+  // Compare the exponents, where the inverse of x - y - 1 is y - x
   qlg_prefix_adder #(
     .WIDTH(9)
   ) u_exponent_compare (
     .operand_a         ({1'b0, x_exponent}),
     .operand_b         ({1'b1, ~y_exponent}),
-    .sum               (exponent_sum),
+    .sum               (difference_less_one),
     .sum_plus_one      (exponent_difference),
     .carry_out         (),
     .carry_out_plus_one()
   );
 
-  assign y_minus_x = ~exponent_sum[7:0];
-
-  // Form the low five bits of both differences apart from the compare, to start the shifters early
+  // Form the low five bits of both differences separately. The shifters start on these before the compare has settled.
   qlg_prefix_adder #(
     .WIDTH(5)
   ) u_shift_difference (
@@ -98,10 +95,10 @@ module qlg_fp_sub (
   assign y_big = exponent_difference[8];
   assign exponent_equal = x_exponent == y_exponent;
   assign x_one_above = exponent_difference == 9'd1;
-  assign y_one_above = exponent_sum == 9'h1FE;
+  assign y_one_above = difference_less_one == 9'h1FE;
   assign big_exponent = x_big ? x_exponent : y_exponent;
 
-  // Count the leading one of an addition from one place higher
+  // Count an addition's leading one from one place higher
   assign result_exponent = subtract ? big_exponent : big_exponent + 8'd1;
 
   logic [27:0] x_placed;
@@ -124,11 +121,11 @@ module qlg_fp_sub (
   logic        far_sticky;
   logic        far_sign;
 
-  // Place a subtraction one bit higher, so that every far result leads at bit 27 or 26
+  // Place a subtraction one bit higher. Every far result then leads at bit 27 or 26.
   assign x_placed = subtract ? {~x_zero, x_fraction & {23{~x_zero}}, 4'd0} : {1'b0, ~x_zero, x_fraction & {23{~x_zero}}, 3'd0};
   assign y_placed = subtract ? {~y_zero, y_fraction & {23{~y_zero}}, 4'd0} : {1'b0, ~y_zero, y_fraction & {23{~y_zero}}, 3'd0};
 
-  // Shift each operand by its own raw difference, inverted for a subtraction and filled to match
+  // Shift each operand by its own raw difference, inverted and filled with ones for a subtraction
   assign x_extended = {{31{subtract}}, x_placed ^ {28{subtract}}, {31{subtract}}} >> x_shift;
   assign y_extended = {{31{subtract}}, y_placed ^ {28{subtract}}, {31{subtract}}} >> y_shift;
 
@@ -138,7 +135,7 @@ module qlg_fp_sub (
   assign x_sticky = subtract ? ~&x_extended[30:0] : |x_extended[30:0];
   assign y_sticky = subtract ? ~&y_extended[30:0] : |y_extended[30:0];
 
-  // Add for both orders, so that the exponent compare selects only at the end
+  // Add in both orders, so that the exponent compare is needed only at the end
   qlg_prefix_adder #(
     .WIDTH(28)
   ) u_x_big_adder (
@@ -161,12 +158,12 @@ module qlg_fp_sub (
     .carry_out_plus_one()
   );
 
-  // Complete the subtraction; a sticky tail on the smaller operand takes the place of the +1
+  // Complete the subtraction. A sticky tail on the smaller operand takes the place of the +1.
   assign x_big_magnitude = (subtract & ~y_sticky) ? x_big_sum_plus_one : x_big_sum;
   assign y_big_magnitude = (subtract & ~x_sticky) ? y_big_sum_plus_one : y_big_sum;
 
-  // Keep the larger operand alone when the other lies 32 or more places below, since it then rounds back to itself
-  assign x_far_below = y_minus_x[7:5] != 3'd0;
+  // Keep the larger operand alone when the other lies 32 or more places below. It rounds back to itself then, and the raw shift has wrapped.
+  assign x_far_below = difference_less_one[7:5] != 3'b111;
   assign y_far_below = exponent_difference[7:5] != 3'd0;
 
   always_comb begin
@@ -226,7 +223,7 @@ module qlg_fp_sub (
     .carry_out_plus_one()
   );
 
-  // Pick the exact difference; a full-width one needs rounding and goes the far way
+  // Pick the exact difference. One that still fills bit 24 needs rounding and takes the far path.
   always_comb begin
     if (exponent_equal) begin
       near_value = x_greater ? {equal_difference, 1'b0} : {~equal_sum, 1'b0};
@@ -256,7 +253,6 @@ module qlg_fp_sub (
   logic [27:0] d1_far_magnitude;
   logic        d1_far_sticky;
   logic [7:0]  d1_exponent;
-  logic [7:0]  d1_near_exponent;
   logic        d1_exponent_one;
   logic        d1_exponent_high;
   logic        d1_exponent_max;
@@ -276,7 +272,6 @@ module qlg_fp_sub (
       d1_far_magnitude <= far_magnitude;
       d1_far_sticky <= far_sticky;
       d1_exponent <= result_exponent;
-      d1_near_exponent <= big_exponent;
       d1_exponent_one <= result_exponent == 8'd1;
       d1_exponent_high <= result_exponent >= 8'd254;
       d1_exponent_max <= result_exponent == 8'd255;
@@ -292,6 +287,7 @@ module qlg_fp_sub (
     end
   end
 
+  // Advance the valid bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
@@ -300,7 +296,7 @@ module qlg_fp_sub (
     end
   end
 
-  // After D1 rounding of the far result, normalization of the near one
+  // After D1 far rounding, near normalization, result select
 
   logic        far_top;
   logic [27:5] ones_below;
@@ -315,7 +311,7 @@ module qlg_fp_sub (
   logic        far_underflow;
   logic        far_overflow;
 
-  // Find runs of ones above bit 4 for the increment
+  // Find runs of ones from bit 4 up for the increment
   assign far_top = d1_far_magnitude[27];
   assign ones_below[5] = d1_far_magnitude[4];
 
@@ -323,7 +319,7 @@ module qlg_fp_sub (
     assign ones_below[position] = &d1_far_magnitude[position-1:4];
   end
 
-  // Round to nearest even with the leading one at bit 27 or at bit 26
+  // Round to nearest even for a leading one at bit 27 or 26
   assign top_round_up = d1_far_magnitude[3] & ((|d1_far_magnitude[2:0]) | d1_far_sticky | d1_far_magnitude[4]);
   assign next_round_up = d1_far_magnitude[2] & ((|d1_far_magnitude[1:0]) | d1_far_sticky | d1_far_magnitude[3]);
 
@@ -357,9 +353,9 @@ module qlg_fp_sub (
   logic [9:0]  near_exponent;
   logic        near_underflow;
 
-  // Normalize the exact near difference
+  // Normalize the exact near difference, whose exponent is that of the larger operand
   assign near_normalized = d1_near_value << d1_near_shift;
-  assign near_exponent = {2'b00, d1_near_exponent} - {5'd0, d1_near_shift};
+  assign near_exponent = {2'b00, d1_exponent} - {5'd0, d1_near_shift};
   assign near_underflow = near_exponent[9] | (near_exponent == 10'd0);
 
   // Select the result
