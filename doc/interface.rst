@@ -224,14 +224,14 @@ The AHB-Lite port runs on ``fab_clk``. Only 32-bit accesses to word addresses ar
      - 0
      - operations completed by all partitions, modulo 2^32, read from the core
 
-FORCE_ON and HOLDOFF are held on the fabric side and copied to the core. A read of either returns the fabric copy at once. A write updates the fabric copy and is carried to the core by a request and acknowledge handshake, and its data phase ends (OKAY) only when the core has acknowledged, so an operation accepted after that sees the new value. A read of STATUS or RETIRED waits for a round trip to the core. Each of these core-side accesses takes a few ``fab_clk`` cycles of wait states.
+Bits that the table doesn't name read 0 and ignore writes. FORCE_ON and HOLDOFF are held on the fabric side and copied to the core. A read of either returns the fabric copy at once. A write updates the fabric copy and is carried to the core by a request and acknowledge handshake, and its data phase ends (OKAY) only when the core has acknowledged, so an operation accepted after that sees the new value. A read of STATUS or RETIRED waits for a round trip to the core. Each of these core-side accesses takes a few ``fab_clk`` cycles of wait states.
 
 The slave answers ERROR, with the usual two-cycle response, for an unmapped address, a size other than a word (``ahb_hsize`` not 2), an address that is not word-aligned, and a write to ID, STATUS or RETIRED. An access that ends with ERROR changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Resets
 ------
 
-A reset of each domain alone is allowed at any time, and its shortest pulse is one rising edge of that domain's own clock. Each domain holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer, so both ends of every crossing handshake are reset by either domain.
+A reset of each domain alone is allowed at any time, and its shortest pulse is one rising edge of that domain's own clock. The ports of a domain go idle at most five of its clock edges after its reset pin falls, once the pin has passed the two-flop synchronizer. Each domain holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer, so both ends of every crossing handshake are reset by either domain.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ Every transfer between ``qlg_top`` and ``qlg_quad`` is a valid with a returned c
    * - ``stat_busy``
      - out
      - 1
-     - an operation is queued or in flight, or a beat waits in the partition
+     - an operation is queued or in flight, or an export or LOD beat waits in the partition's buffer (attribute beats in the FIFO don't count)
    * - ``stat_retired``
      - out
      - 1

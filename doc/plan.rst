@@ -51,7 +51,7 @@ Numbers are IEEE 754 binary32 with these rules, which the reference model and th
 
 Rule 4 flushes after rounding, not before it. With a = 0x3F7FFFFF, b = 0x00800000 and c = 0 the exact product, 2^-126 - 2^-150, needs no rounding and lies below 2^-126, so the result is +0. Rounding on the denormal grid first would give 0x00800000, so a reference built from a library fmaf and a flush disagrees here. The bench checks this case.
 
-Derivatives are differences of FMA results, x - y, under the same rules without saturation. With t0 to t3 the FMA results of pixels 0 to 3:
+Derivatives are differences of FMA results, x - y, computed as x + (-y) under the same rules. The FMA result t of a DERIV or LOD is saturated when its operation selects saturation, and the difference never is. So (-0) - (+0) is -0 and every other exact zero difference is +0. With t0 to t3 the FMA results of pixels 0 to 3:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ Derivatives are differences of FMA results, x - y, under the same rules without 
      - t2 - t0
      - t3 - t1
 
-An LOD operation forms ddx = t1 - t0 and ddy = t2 - t0 and sends the exponent and leading fraction bits of the larger magnitude, as the interface's LOD beat table gives. An ATTR move writes the beat's bits unchanged, NaNs and denormals included.
+An LOD operation forms ddx = t1 - t0 and ddy = t2 - t0 and sends the exponent and leading fraction bits of the larger magnitude, as the interface's LOD beat table gives. A canonical NaN gives the term 0xFF80, and a quad whose pixels are all helpers still sends its beat, with a live mask of 0. An ATTR move writes the beat's bits unchanged, NaNs and denormals included.
 
 Partition pipeline
 ------------------
