@@ -1,0 +1,190 @@
+# Castro-QLG build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS := 4
+export YOSYS_MAX_THREADS := $(THREADS)
+YOSYS := yosys -Q -T -q
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+SIGNOFF := signoff -j $(THREADS)
+
+BUILD ?= build
+QUAD := $(BUILD)/qlg_quad
+TOP := $(BUILD)/qlg_top
+
+QUAD_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/quad/*.sv))
+TOP_RTL ?= $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+QUAD_SETTINGS := flow/platform.tcl flow/qlg_quad.tcl
+TOP_SETTINGS := flow/platform.tcl flow/qlg_top.tcl
+QUAD_FLOW := $(QUAD_SETTINGS) flow/scripts/load.tcl constraints/qlg_quad.sdc
+TOP_FLOW := $(TOP_SETTINGS) flow/scripts/load.tcl constraints/qlg_top.sdc
+
+.PHONY: all ci ci-flow early check-floorplan bench-quad bench-top mutants-quad mutants-top clean FORCE
+.PHONY: synth floorplan pdn place
+.PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-abstract
+.PHONY: quad-cts quad-global-route quad-detail-route quad-final
+.PHONY: top-synth top-floorplan top-pdn top-place
+
+all: place
+
+synth: quad-synth top-synth
+floorplan: quad-floorplan top-floorplan
+pdn: quad-pdn top-pdn
+place: quad-place top-place
+
+quad-synth: $(QUAD)/synth.v
+quad-floorplan: $(QUAD)/floorplan.odb
+quad-pdn: $(QUAD)/pdn.odb
+quad-place: $(QUAD)/placed.odb
+quad-abstract: $(QUAD)/qlg_quad.lef
+quad-cts: $(QUAD)/cts.odb
+quad-global-route: $(QUAD)/grt.odb
+quad-detail-route: $(QUAD)/routed.odb
+quad-final: $(QUAD)/final.odb
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/placed.odb
+
+# stage input digests
+# A digest file is rewritten only when the contents of its inputs change, so
+# make reruns a stage for a changed input and never for a newer date alone.
+%.digest: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F:.digest=) changed in $(@D)"; fi
+
+FORCE:
+
+# stage commands
+define yosys_stage
+	@mkdir -p $(@D)/logs
+	@echo "make: $(2) of $(1)"
+	@set -o pipefail; LEVEL=$(1) BUILD_DIR=$(@D) RTL_FILES="$(3)" \
+	  $(YOSYS) -l $(@D)/logs/$(2).log -c flow/scripts/$(2).tcl
+endef
+
+define openroad_stage
+	@mkdir -p $(@D)/logs
+	@echo "make: $(2) of $(1)"
+	@set -o pipefail; LEVEL=$(1) BUILD_DIR=$(@D) \
+	  $(OPENROAD) flow/scripts/$(2).tcl 2>&1 | tee $(@D)/logs/$(2).log
+endef
+
+# partition
+$(QUAD)/synth.digest: $(QUAD_RTL) $(QUAD_SETTINGS) flow/scripts/synth.tcl
+$(QUAD)/synth.v: $(QUAD)/synth.digest
+	$(call yosys_stage,qlg_quad,synth,$(QUAD_RTL))
+
+$(QUAD)/floorplan.digest: $(QUAD)/synth.v $(QUAD_FLOW) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
+$(QUAD)/floorplan.odb: $(QUAD)/floorplan.digest
+	$(call openroad_stage,qlg_quad,floorplan)
+
+$(QUAD)/pdn.digest: $(QUAD)/floorplan.odb $(QUAD_FLOW) flow/scripts/pdn.tcl
+$(QUAD)/pdn.odb: $(QUAD)/pdn.digest
+	$(call openroad_stage,qlg_quad,pdn)
+
+$(QUAD)/place.digest: $(QUAD)/pdn.odb $(QUAD_FLOW) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+$(QUAD)/placed.odb: $(QUAD)/place.digest
+	$(call openroad_stage,qlg_quad,place)
+
+$(QUAD)/abstract.digest: $(QUAD)/placed.odb $(QUAD_FLOW) flow/scripts/abstract.tcl
+$(QUAD)/qlg_quad.lef: $(QUAD)/abstract.digest
+	$(call openroad_stage,qlg_quad,abstract)
+
+# partition clock tree, routing and final views
+$(QUAD)/cts.digest: $(QUAD)/placed.odb $(QUAD_FLOW) flow/scripts/cts.tcl
+$(QUAD)/cts.odb: $(QUAD)/cts.digest
+	$(call openroad_stage,qlg_quad,cts)
+
+$(QUAD)/grt.digest: $(QUAD)/cts.odb $(QUAD_FLOW) flow/scripts/global_route.tcl
+$(QUAD)/grt.odb: $(QUAD)/grt.digest
+	$(call openroad_stage,qlg_quad,global_route)
+
+$(QUAD)/routed.digest: $(QUAD)/grt.odb $(QUAD_FLOW) flow/scripts/detail_route.tcl
+$(QUAD)/routed.odb: $(QUAD)/routed.digest
+	$(call openroad_stage,qlg_quad,detail_route)
+
+$(QUAD)/final.digest: $(QUAD)/routed.odb $(QUAD_FLOW) flow/scripts/finish.tcl
+$(QUAD)/final.odb: $(QUAD)/final.digest
+	$(call openroad_stage,qlg_quad,finish)
+
+# top level
+$(TOP)/synth.digest: $(TOP_RTL) $(TOP_SETTINGS) flow/scripts/synth.tcl
+$(TOP)/synth.v: $(TOP)/synth.digest
+	$(call yosys_stage,qlg_top,synth,$(TOP_RTL))
+
+$(TOP)/floorplan.digest: $(TOP)/synth.v $(QUAD)/qlg_quad.lef $(TOP_FLOW) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
+$(TOP)/floorplan.odb: $(TOP)/floorplan.digest
+	$(call openroad_stage,qlg_top,floorplan)
+
+$(TOP)/pdn.digest: $(TOP)/floorplan.odb $(TOP_FLOW) flow/scripts/pdn.tcl
+$(TOP)/pdn.odb: $(TOP)/pdn.digest
+	$(call openroad_stage,qlg_top,pdn)
+
+$(TOP)/place.digest: $(TOP)/pdn.odb $(TOP_FLOW) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+$(TOP)/placed.odb: $(TOP)/place.digest
+	$(call openroad_stage,qlg_top,place)
+
+# checks
+ci-flow: quad-place
+
+early: $(QUAD)/placed.odb $(TOP)/synth.v
+	$(SIGNOFF) run signoff/qlg_quad.toml --early $(QUAD)/placed.odb --out $(BUILD)/signoff/qlg_quad.early
+	$(SIGNOFF) run signoff/qlg_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/qlg_top.early
+
+check-floorplan: $(QUAD)/placed.odb $(TOP)/pdn.odb
+	LEVEL=qlg_quad BUILD_DIR=$(QUAD) $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=qlg_top BUILD_DIR=$(TOP) STAGE=pdn $(OPENROAD) scripts/check_floorplan.tcl
+
+bench-quad:
+	$(SIGNOFF) run signoff/qlg_quad.toml --only lock,design,bench --out $(BUILD)/signoff/qlg_quad.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/qlg_top.toml --only lock,design,bench --out $(BUILD)/signoff/qlg_top.bench
+
+mutants-quad:
+	$(SIGNOFF) run signoff/qlg_quad.toml --only mutants --out $(BUILD)/signoff/qlg_quad.mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/qlg_top.toml --only mutants --out $(BUILD)/signoff/qlg_top.mutants
+
+# continuous integration
+# Each step runs even when another failed, and the tally closes the run. Run
+# with -j 3: benches and mutants are independent of the flow, while the flow
+# steps share stage files and so run one after another. Every tool keeps to
+# its own $(THREADS) threads.
+CI := $(BUILD)/ci
+CI_STEPS := ci-flow early check-floorplan mutants-top bench-top mutants-quad bench-quad
+CI_RESULTS := $(addprefix $(CI)/,$(addsuffix .result,$(CI_STEPS)))
+
+$(CI)/early.result: | $(CI)/ci-flow.result
+$(CI)/check-floorplan.result: | $(CI)/early.result
+
+$(CI)/%.result: FORCE
+	@mkdir -p $(@D)
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1; then \
+	  echo passed > $@; echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo failed > $@; echo "ci: $* FAILED in $$(( $$(date +%s) - start )) s, last lines of $(CI)/$*.log:"; \
+	  tail -n 30 $(CI)/$*.log | sed 's/^/  /'; \
+	fi
+
+ci:
+	@rm -rf $(CI)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 $(CI_RESULTS); \
+	echo "ci: finished in $$(( $$(date +%s) - start )) s"; \
+	passed=$$(cat $(CI_RESULTS) | grep -c '^passed$$'); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(QUAD) $(TOP) $(BUILD)/platform

@@ -1,0 +1,95 @@
+# Quad partition settings
+
+set top qlg_quad
+set level_kind partition
+set sdc_file constraints/qlg_quad.sdc
+set macro_lefs [list $bank_lef]
+set macro_libs [list $bank_lib]
+set clock_port core_clk
+set scan_enable_port scan_en
+
+# synthesis
+set synth_blackboxes {}
+set synth_abstracts {}
+set synth_parameters {}
+set clock_gate_min_flops 4
+set abc_delay_ps 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set slvt_max_share 0.28
+
+# floorplan
+# The top sets three partitions of width W in a row between two 6 um gaps and
+# two 9 um strips, against two rows of height H and three 12 um channels, so
+# its die is 2:1 when W = (4H + 42) / 3.
+set utilization 0.54
+set width_per_height [expr {4.0 / 3.0}]
+set width_offset 14.0
+set core_margin 1.08
+
+# A width on a 0.432 um grid holds whole sites and whole M5 tracks, so every
+# copy at the top keeps its pins on tracks.
+set width_grid 0.432
+
+# bank block: a 2x2 block with the pin edges facing the collector column
+# The macros' pins lie on their left edge in R0, so the west column is
+# mirrored. A y grid of 2.16 um puts their edges on rows and their M4 pins on
+# tracks.
+set macro_master $bank_master
+set collector_width 13.284
+set macro_y_grid 2.16
+set macro_halo {1.08 1.08}
+
+# The macros' M4 supply bars end 0.048 um inside their edges, and an M5 strap
+# pair, which covers 0.24 to 0.552 um of each pitch from the core edge, gets
+# no via where it meets only the end of a bar. The block moves by sites until
+# no bar ends under a strap.
+set bar_inset 0.048
+set strap_span {0.24 0.552}
+set macro_sites {
+  {west north MY}
+  {east north R0}
+  {west south MY}
+  {east south R0}
+}
+
+# pins
+set pin_corner_avoidance 2.0
+
+# power grid
+set pdn_pin_layer M6
+set strap_pitch 5.4
+
+# placement
+set place_density 0.62
+set placement_options {}
+set repair_setup 1
+# The south part also takes the lowest 17 um of each flank, which brings its
+# density down to that of the pipes beside the banks.
+set south_slice 17.0
+set placement_regions {
+  north {u_op_queue/* u_attr_fifo/* u_issue/* u_helper_mask/*}
+  west {u_fma_0/*}
+  east {u_fma_1/*}
+  column {u_collector/* u_bank_*}
+  south {u_deriv/* u_writeback/* u_tag_pipe/* u_export_buffer/* u_lod_buffer/* u_status/*}
+}
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set scan_chains 8
+set scan_band 2.16
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# clock tree
+# Each SRAM clock pin joins the register leaf nearest to it after the tree is
+# built. Flat timing reads hold inside a partition a few ps worse than the
+# partition alone, so hold is repaired with a margin.
+set macro_clock_pins {rclk wclk}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10.0
+
+# routing
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,77 @@
+# Top level settings
+
+set top qlg_top
+set level_kind top
+set sdc_file constraints/qlg_top.sdc
+set partition_master qlg_quad
+set partition_dir [file dirname $::env(BUILD_DIR)]/qlg_quad
+set macro_lefs [list $partition_dir/qlg_quad.lef]
+set macro_libs {}
+if {[file exists $partition_dir/qlg_quad.lib]} {
+  set macro_libs [list $partition_dir/qlg_quad.lib]
+}
+set clock_port core_clk
+set scan_enable_port scan_en
+
+# synthesis
+set synth_blackboxes [list $partition_master]
+set synth_abstracts {}
+set synth_parameters {}
+set clock_gate_min_flops 4
+set abc_delay_ps 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set slvt_max_share 0.28
+
+# floorplan
+# Two rows of three partitions, 6 um gaps between them, three 12 um channels
+# and a 9 um strip at each end. Row N stands upright with its inputs north;
+# row S is mirrored so that both rows turn their outputs and clock pins to the
+# center channel. Half a gap of halo on each side keeps the gaps free of cells,
+# and a thin one above and below leaves the channels their rows.
+set columns 3
+set column_gap 6.0
+set channel 12.0
+set side_strip 9.0
+set core_margin 1.08
+set macro_master $partition_master
+set macro_halo {3.0 0.54}
+set macro_sites {
+  {0 north R0}
+  {1 north R0}
+  {2 north R0}
+  {0 south MX}
+  {1 south MX}
+  {2 south MX}
+}
+
+# pins
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical {M5 M7}
+set pin_corner_avoidance 9.0
+set north_span 60.0
+
+# power grid
+# Bumps stand on a 50 um grid from 25 um off the south-west corner. M9 and M8
+# straps come in VDD and VSS pairs every 10 um, so each bump's 20 um landing
+# covers two straps of its own rail.
+set m7_pitch 10.8
+set m7_offset 2.0
+set mesh_pitch 10.0
+set mesh_spacing 3.4
+set mesh_offset 4.2
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_landing 20.0
+
+# placement
+set place_density 0.55
+set placement_options {}
+set repair_setup 0
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set scan_chains 16
+set scan_band 2.16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set lockup_latch DLLx1_ASAP7_75t_L

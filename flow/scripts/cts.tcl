@@ -1,0 +1,120 @@
+# Clock tree
+
+set corners {slow fast}
+source flow/scripts/load.tcl
+load_stage placed
+load_constraints
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, while the tree runs on M5 and
+# M6 at about 19.
+set_wire_rc -clock -layer M5
+
+# take the SRAM clock pins off the clock net
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of their registers, so they join a register leaf after the tree.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] ni $macro_clock_pins || [$pin getNet] eq "NULL"} continue
+    lappend macro_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+# build the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# hang each SRAM clock pin on the nearest register leaf of its own clock
+# A leaf is a net driven by a tree buffer that reaches the root through tree
+# buffers alone, so that the pin sees the insertion of ungated registers.
+proc tree_leaves {net} {
+  set leaves {}
+  set has_flop 0
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in [concat $::clock_root_buffer $::clock_buffers]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } elseif {[string match SDF* $master]} {
+      set has_flop 1
+    }
+  }
+  if {$has_flop} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+foreach entry $macro_clocks {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [tree_leaves $root] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# read the constraints again with the tree built
+# The port budgets then count from the mean arrival at the registers.
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+detailed_placement
+
+# report the tree
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $out/reports/cts_latency.txt
+
+# repair setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report
+set reports $out/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.txt
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+report_clock_skew -digits 1
+report_design_area
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -group_path_count 1 -format end -digits 1
+}
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "cts: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+save_stage cts

@@ -1,0 +1,41 @@
+# Global route
+
+set corners {slow fast}
+source flow/scripts/load.tcl
+load_stage cts
+set ::clock_tree_built 1
+load_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# route, failing on any overflow that remains
+set reports $out/reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair what the routed wires changed, then route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/grt_hold.txt
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -group_path_count 1 -format end -digits 1
+}
+report_design_area
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "global route: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+save_stage grt

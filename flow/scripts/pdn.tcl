@@ -1,0 +1,112 @@
+# Power grid
+
+source flow/scripts/load.tcl
+load_stage floorplan
+set block [ord::get_db_block]
+
+# connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level_kind eq "partition"} {
+  # M1 rails, M5 and M6 straps, M6 straps as the supply pins
+  define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # banks: their M4 supply bars meet the M5 straps
+  define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo [concat $macro_halo $macro_halo]
+  add_pdn_connect -grid banks -layers {M4 M5}
+} else {
+  # M1 rails in the channels, M7 straps over everything, M8 and M9 mesh
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $m7_pitch -offset $m7_offset
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M7}
+  # Wider cut pitches keep the via arrays within the deck's spacing rules.
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # partitions: their M6 straps meet the M7 straps
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $macro_master -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+pdngen
+
+# list the bump feed points for sign-off
+# Bumps alternate VDD and VSS as a checkerboard. Each is fed at the M9 straps
+# of its own rail under its landing.
+if {$level_kind eq "top"} {
+  set die [$block getDieArea]
+  set die_width [ord::dbu_to_microns [$die dx]]
+  set die_height [ord::dbu_to_microns [$die dy]]
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+        dict lappend straps $name [list \
+          [expr {([ord::dbu_to_microns [$wire xMin]] + [ord::dbu_to_microns [$wire xMax]]) / 2}] \
+          [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+      }
+    }
+  }
+  set points {VDD {} VSS {}}
+  set bumps 0
+  for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
+    set y [expr {$bump_offset + $row * $bump_pitch}]
+    for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
+      set x [expr {$bump_offset + $column * $bump_pitch}]
+      set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      incr bumps
+      foreach strap [dict get $straps $name] {
+        lassign $strap strap_x low high
+        if {abs($strap_x - $x) <= $bump_landing / 2 && $y >= $low && $y <= $high} {
+          dict lappend points $name [format {["M9", %.3f, %.3f]} $strap_x $y]
+        }
+      }
+    }
+  }
+  set handle [open $out/reports/power_sources.toml w]
+  foreach name {VDD VSS} {
+    puts $handle "sources.$name = \[[join [dict get $points $name] {, }]\]"
+  }
+  close $handle
+  puts "pdn: $bumps bumps, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points"
+}
+
+# check that every supply pin is connected
+set open 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      puts "pdn: [$inst getName]/[[$pin getMTerm] getName] is not connected"
+      incr open
+    }
+  }
+}
+if {$open} {
+  error "pdn: $open supply pins are not connected"
+}
+# The top has no supply pins, since its bumps feed it, so its grid is
+# checked for connection alone.
+set grid_options {}
+if {$level_kind eq "top"} {
+  set grid_options -dont_require_terminals
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net {*}$grid_options
+}
+puts "pdn: every supply pin connected, grid checked"
+save_stage pdn
