@@ -5,7 +5,7 @@ module qlg_gather #(
   parameter int WIDTH = 64
 ) (
   input  logic                            clk,
-  input  logic                            rst_n,
+  input  logic [(NUM_QUADS+1)/2-1:0]      column_rst_n,
   input  logic [NUM_QUADS-1:0]            beat_valid,
   input  logic [NUM_QUADS-1:0][WIDTH-1:0] beat_data,
   output logic [NUM_QUADS-1:0]            beat_credit,
@@ -14,7 +14,7 @@ module qlg_gather #(
   output logic [WIDTH-1:0]                out_data
 );
 
-  localparam int COLUMNS = 4;
+  localparam int COLUMNS = (NUM_QUADS + 1) / 2;
 
   logic [COLUMNS:0]            link_valid;
   logic [COLUMNS:0]            link_ready;
@@ -43,7 +43,7 @@ module qlg_gather #(
       .WIDTH (WIDTH)
     ) u_stage (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (column_rst_n[column]),
       .upstream_valid (link_valid[column]),
       .upstream_ready (link_ready[column]),
       .upstream_data  (link_data[column]),
@@ -64,7 +64,7 @@ module qlg_gather #(
     .WIDTH (WIDTH)
   ) u_output_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (column_rst_n[COLUMNS-1]),
     .in_valid  (link_valid[COLUMNS]),
     .in_ready  (link_ready[COLUMNS]),
     .in_data   (link_data[COLUMNS]),

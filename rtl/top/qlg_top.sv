@@ -1,7 +1,7 @@
 // Fragment lane group top level
 
 module qlg_top #(
-  parameter int NUM_QUADS = 8
+  parameter int NUM_QUADS = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -40,9 +40,10 @@ module qlg_top #(
   output logic [15:0]  scan_out
 );
 
-  localparam int ROW = 4;
+  localparam int ROW = (NUM_QUADS + 1) / 2;
   localparam int SOUTH_COUNT = NUM_QUADS - ROW;
   localparam int EXPORT_WIDTH = 3 + 3 + 4 + 4 + 128;
+  localparam int LOD_WIDTH = 30;
 
   // Resets
   logic                   core_reset_n;
@@ -51,6 +52,7 @@ module qlg_top #(
   logic                   fab_reset_seen;
   logic                   core_reset_window;
   logic [ROW-1:0]         column_reset_n;
+  logic [ROW-1:0]         column_reset_window;
 
   // Dispatch and broadcast
   logic [NUM_QUADS-1:0]   op_select;
@@ -77,6 +79,7 @@ module qlg_top #(
   logic [NUM_QUADS-1:0][EXPORT_WIDTH-1:0] quad_exp_beat;
   logic [NUM_QUADS-1:0]   quad_lod_valid;
   logic [NUM_QUADS-1:0][63:0] quad_lod_data;
+  logic [NUM_QUADS-1:0][LOD_WIDTH-1:0] quad_lod_field;
   logic [NUM_QUADS-1:0]   quad_busy;
   logic [NUM_QUADS-1:0]   quad_retired;
 
@@ -112,9 +115,12 @@ module qlg_top #(
     .core_reset_window (core_reset_window)
   );
 
-  // Register the partition reset beside each column
+  // Register the reset and its gating window beside each column
+  // The column copies reach the partitions, gathers and gates, so that the
+  // reset crosses the die in a register stage of its own.
   always_ff @(posedge core_clk) begin
     column_reset_n <= {ROW{core_reset_n}};
+    column_reset_window <= {ROW{core_reset_window}};
   end
 
   // Take operations and attributes at the north edge
@@ -186,8 +192,8 @@ module qlg_top #(
     .NUM_QUADS (NUM_QUADS),
     .WIDTH     (EXPORT_WIDTH)
   ) u_export_gather (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .clk          (core_clk),
+    .column_rst_n (column_reset_n),
     .beat_valid  (quad_exp_valid & clock_ran),
     .beat_data   (quad_exp_beat),
     .beat_credit (exp_credit),
@@ -196,19 +202,26 @@ module qlg_top #(
     .out_data    ({exp_quad, exp_slot, exp_target, exp_mask, exp_data})
   );
 
+  // Carry only the defined LOD fields, since bits 63:30 are always zero
+  for (genvar q = 0; q < NUM_QUADS; q++) begin : g_lod_field
+    assign quad_lod_field[q] = quad_lod_data[q][LOD_WIDTH-1:0];
+  end
+
   qlg_gather #(
     .NUM_QUADS (NUM_QUADS),
-    .WIDTH     (64)
+    .WIDTH     (LOD_WIDTH)
   ) u_lod_gather (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .clk          (core_clk),
+    .column_rst_n (column_reset_n),
     .beat_valid  (quad_lod_valid & clock_ran),
-    .beat_data   (quad_lod_data),
+    .beat_data   (quad_lod_field),
     .beat_credit (lod_credit),
     .out_valid   (lod_valid),
     .out_ready   (lod_ready),
-    .out_data    (lod_data)
+    .out_data    (lod_data[LOD_WIDTH-1:0])
   );
+
+  assign lod_data[63:LOD_WIDTH] = '0;
 
   // Collect traffic for each partition that is still inside the top
   assign traffic = op_pending | attr_pending | quad_op_valid | quad_attr_valid | exp_credit | lod_credit;
@@ -223,10 +236,10 @@ module qlg_top #(
 
     qlg_gate_control u_gate_control (
       .clk          (core_clk),
-      .rst_n        (core_reset_n),
+      .rst_n        (column_reset_n[q % ROW]),
       .force_on     (force_on[q]),
       .holdoff      (holdoff),
-      .reset_window (core_reset_window),
+      .reset_window (column_reset_window[q % ROW]),
       .traffic      (traffic[q]),
       .busy         (quad_busy[q]),
       .test_mode    (test_mode),
