@@ -50,7 +50,7 @@ The plan was reviewed twice against the requirements, once before design work an
    * - DR-8
      - 8 partitions of 8 chains make 64 chains, but 15 top chains of four each hold only 60.
      - medium
-     - All 16 top chains run through four partition chains, and the ``fab_clk`` registers are appended to chain 15 behind a lockup latch.
+     - All 16 top chains run through partition chains, four each with 8 partitions and three each with the 6 that are built, and the ``fab_clk`` registers are appended to chain 15 behind a lockup latch.
      - scan shift simulation through every chain at both levels (not written yet)
    * - DR-9
      - A partition of about 93.5 x 84.5 um with the 67.2 um bank block stacked above both pipes leaves 17.3 um of height, about 1,600 um^2, for 3,200 um^2 of cells at 54%.

@@ -102,7 +102,7 @@ Every data port uses valid/ready: a transfer happens on a rising ``core_clk`` ed
      - west
      -
 
-``core_clk`` runs at 800 MHz and ``fab_clk`` at 400 MHz, asynchronous to it. Both resets are asynchronous, active low, and are synchronized inside. ``exp_ready`` and ``lod_ready`` act on the output registers in the same cycle, so they are timed to those registers directly. The parameter ``NUM_QUADS`` (planned 8, accepted 6 to 8) sets the number of partitions.
+``core_clk`` runs at 800 MHz and ``fab_clk`` at 400 MHz, asynchronous to it. Both resets are asynchronous, active low, and are synchronized inside. ``exp_ready`` and ``lod_ready`` act on the output registers in the same cycle, so they are timed to those registers directly. The parameter ``NUM_QUADS`` sets the number of partitions. The specification accepts 6 to 8, and the group is built with 6.
 
 Operation word
 --------------
@@ -355,4 +355,4 @@ An operation completes when its register write is made, when its beat enters the
 Test ports
 ----------
 
-In mode ``shift`` (``scan_en`` 1, ``test_mode`` 1) both clocks run at 10 ns and in phase. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open. Each partition has 8 chains, and each of the top's 16 chains runs through four partition chains and a share of the top's ``core_clk`` registers. The ``fab_clk`` registers are appended to chain 15. ASAP7's scan flop has only an inverted output, so a chain inverts the data between flops. In the RTL ``scan_out`` is tied low, and the chains are stitched in the flow.
+In mode ``shift`` (``scan_en`` 1, ``test_mode`` 1) both clocks run at 10 ns and in phase. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open. Each partition has 8 chains, and each of the top's 16 chains runs through three partition chains and a share of the top's ``core_clk`` registers. The ``fab_clk`` registers are appended to chain 15. In the RTL ``scan_out`` is tied low, and the chains are stitched in the flow.

@@ -1,14 +1,14 @@
 Castro-QLG specification
 ========================
 
-Castro-QLG is the fragment lane group of a GPU shader core. It executes the core's pixel shader arithmetic on a 32-pixel warp held as eight 2x2 quads, helper pixels included. Each of the GPU's twelve shader cores contains one group. The group has eight quad partitions (``qlg_quad``), each with two FP32 FMA pipes, four register banks, an operand collector and a derivative network, and a top level (``qlg_top``) that broadcasts operations and attributes, gathers results onto the export and LOD ports, gates the partitions' clocks and serves a 32-bit AHB-Lite register port. The group is built in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C). The ports, beats and registers are defined in *Castro-QLG interface*.
+Castro-QLG is the fragment lane group of a GPU shader core. It executes the core's pixel shader arithmetic on a warp held as 2x2 quads, helper pixels included, one quad to each partition. Each of the GPU's twelve shader cores contains one group. The group has ``NUM_QUADS`` quad partitions (``qlg_quad``), six as built, each with two FP32 FMA pipes, four register banks, an operand collector and a derivative network, and a top level (``qlg_top``) that broadcasts operations and attributes, gathers results onto the export and LOD ports, gates the partitions' clocks and serves a 32-bit AHB-Lite register port. The group is built in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C). The ports, beats and registers are defined in *Castro-QLG interface*.
 
 Execution model
 ---------------
 
-A quad is a 2x2 pixel block. Pixels 0 and 1 form the top row (row 0), and pixels 2 and 3 the bottom row (row 1). Each partition holds one quad in each of eight slots, so the group holds a warp of 32 pixels in every slot. An operation names a slot and carries an 8-bit quad mask. Every partition whose mask bit is set executes the operation on its own quad in that slot, and the others never see it.
+A quad is a 2x2 pixel block. Pixels 0 and 1 form the top row (row 0), and pixels 2 and 3 the bottom row (row 1). Each partition holds one quad in each of eight slots, so a group of six partitions holds a warp of 24 pixels in every slot. An operation names a slot and carries an 8-bit quad mask. Every partition whose mask bit is set executes the operation on its own quad in that slot, and the others never see it.
 
-A partition's two FMA pipes process the top row in one cycle and the bottom row in the next. Pipe 0 computes pixels 0 and 2 and pipe 1 pixels 1 and 3. A busy partition therefore retires one operation every two cycles, and eight busy partitions perform 16 FMAs per cycle. At full load the operation port carries one operation every two cycles, each with all eight mask bits set.
+A partition's two FMA pipes process the top row in one cycle and the bottom row in the next. Pipe 0 computes pixels 0 and 2 and pipe 1 pixels 1 and 3. A busy partition therefore retires one operation every two cycles, and six busy partitions perform 12 FMAs per cycle. At full load the operation port carries one operation every two cycles, each with the mask bits of every partition set. Mask bits at or above ``NUM_QUADS`` are ignored.
 
 Each partition has 256 quad registers, 32 in each slot. Register R is {slot, register}, eight bits. Operations on one partition take effect in program order.
 
@@ -202,7 +202,7 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps, with 5% on-chip variation 
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1 with the partitions in two rows of four. Three horizontal channels of 12 um hold the top's logic: north (above row N), center (between the rows) and south (below row S). Gaps of 6 um between the partitions of a row hold no cells. A strip of about 9 um at each end of the die carries the side pins vertically on M5 and M7 to the center channel, so the east and west pins spread along the whole edge. Row N is placed R0 with its input edge north. Row S is mirrored (MX), so its input edge faces the south channel, and both rows' output edges and clock pins face the center channel.
+The die is a rectangle of about 2:1 with the partitions in two rows of three (row N holds quads 0 to 2 and row S quads 3 to 5, so column c holds quads c and c + 3). Three horizontal channels of 12 um hold the top's logic: north (above row N), center (between the rows) and south (below row S). Gaps of 6 um between the partitions of a row hold no cells. A strip of about 9 um at each end of the die carries the side pins vertically on M5 and M7 to the center channel, so the east and west pins spread along the whole edge. Row N is placed R0 with its input edge north. Row S is mirrored (MX), so its input edge faces the south channel, and both rows' output edges and clock pins face the center channel.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ The specification allows 3% of the supply at 1.25 times full-load power, which i
 Scan
 ----
 
-Scan is full, with ASAP7's SDFH flops, which have no asynchronous reset, so every register resets synchronously behind the reset synchronizers. Each partition has 8 chains. The top has 16 chains, and each runs through four partition chains (64 in all) and a share of the top's ``core_clk`` registers, with a lockup latch at every crossing between a partition and the top. The ``fab_clk`` registers are appended to chain 15 behind a lockup latch. No chain ends on a synchronizer's first stage.
+Scan is full, with ASAP7's SDFH flops, which have no asynchronous reset, so every register resets synchronously behind the reset synchronizers. Each partition has 8 chains. The top has 16 chains, and each runs through three partition chains (48 in all) and a share of the top's ``core_clk`` registers, with a lockup latch at every crossing between a partition and the top. The ``fab_clk`` registers are appended to chain 15 behind a lockup latch. No chain ends on a synchronizer's first stage.
 
 Targets
 -------
@@ -248,7 +248,7 @@ Targets
    * - Figure
      - Limit
    * - throughput
-     - 2 FMAs per quad per cycle, 16 for 8 quads
+     - 2 FMAs per quad per cycle, 12 for 6 quads
    * - read to FMA result written
      - 9 cycles
    * - read to derivative result written
