@@ -8,7 +8,7 @@ THREADS := 4
 export YOSYS_MAX_THREADS := $(THREADS)
 YOSYS := yosys -Q -T -q
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-SIGNOFF := signoff -j $(THREADS)
+SIGNOFF_RUN := signoff run -j $(THREADS)
 
 BUILD ?= build
 QUAD := $(BUILD)/qlg_quad
@@ -134,24 +134,24 @@ $(TOP)/placed.odb: $(TOP)/place.digest
 ci-flow: quad-place
 
 early: $(QUAD)/placed.odb $(TOP)/synth.v
-	$(SIGNOFF) run signoff/qlg_quad.toml --early $(QUAD)/placed.odb --out $(BUILD)/signoff/qlg_quad.early
-	$(SIGNOFF) run signoff/qlg_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/qlg_top.early
+	$(SIGNOFF_RUN) signoff/qlg_quad.toml --early $(QUAD)/placed.odb --out $(BUILD)/signoff/qlg_quad.early
+	$(SIGNOFF_RUN) signoff/qlg_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/qlg_top.early
 
 check-floorplan: $(QUAD)/placed.odb $(TOP)/pdn.odb
 	LEVEL=qlg_quad BUILD_DIR=$(QUAD) $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=qlg_top BUILD_DIR=$(TOP) STAGE=pdn $(OPENROAD) scripts/check_floorplan.tcl
 
 bench-quad:
-	$(SIGNOFF) run signoff/qlg_quad.toml --only lock,design,bench --out $(BUILD)/signoff/qlg_quad.bench
+	$(SIGNOFF_RUN) signoff/qlg_quad.toml --only lock,design,bench --out $(BUILD)/signoff/qlg_quad.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/qlg_top.toml --only lock,design,bench --out $(BUILD)/signoff/qlg_top.bench
+	$(SIGNOFF_RUN) signoff/qlg_top.toml --only lock,design,bench --out $(BUILD)/signoff/qlg_top.bench
 
 mutants-quad:
-	$(SIGNOFF) run signoff/qlg_quad.toml --only mutants --out $(BUILD)/signoff/qlg_quad.mutants
+	$(SIGNOFF_RUN) signoff/qlg_quad.toml --only mutants --out $(BUILD)/signoff/qlg_quad.mutants
 
 mutants-top:
-	$(SIGNOFF) run signoff/qlg_top.toml --only mutants --out $(BUILD)/signoff/qlg_top.mutants
+	$(SIGNOFF_RUN) signoff/qlg_top.toml --only mutants --out $(BUILD)/signoff/qlg_top.mutants
 
 # continuous integration
 # Each step runs even when another failed, and the tally closes the run. Run
@@ -183,8 +183,11 @@ ci:
 	echo "ci: finished in $$(( $$(date +%s) - start )) s"; \
 	passed=$$(cat $(CI_RESULTS) | grep -c '^passed$$'); \
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed" | tee $(CI)/summary; \
 	test $$failed -eq 0
 
 clean:
 	rm -rf $(QUAD) $(TOP) $(BUILD)/platform
+
+# project checks beyond sign-off
+include scripts/checks.mk

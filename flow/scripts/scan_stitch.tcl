@@ -141,16 +141,18 @@ if {$level_kind eq "partition"} {
       set by_name($base) $inst
     }
     set result {}
-    set moved {}
     foreach inst $order {
-      if {$inst in $moved} continue
-      lappend result $inst
       regsub {\$.*$} [$inst getName] {} base
+
+      # Skip a later stage here, since it follows its first stage below.
+      if {[regexp {^(.*)/(q|second)(.*)$} $base -> path stage bit] && [info exists by_name($path/first$bit)]} {
+        continue
+      }
+      lappend result $inst
       if {[regexp {^(.*)/first(.*)$} $base -> path bit]} {
         foreach name [list $path/q$bit $path/second$bit] {
           if {[info exists by_name($name)]} {
             lappend result $by_name($name)
-            lappend moved $by_name($name)
           }
         }
       }

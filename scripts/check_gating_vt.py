@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# Clock gating and SLVT share check
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+GATED_MIN = 92.0
+SLVT_MAX = 28.0
+RESULT = re.compile(r"gating vt: result cells (\d+) slvt (\d+) flops (\d+) gated (\d+) gates (\d+) partitions (\d+)")
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(f"gating vt: {text}", flush=True)
+
+
+def need_file(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file {path}")
+    return path
+
+
+def share(part, whole):
+    if whole == 0:
+        raise CheckError("nothing to count")
+    return 100.0 * part / whole
+
+
+def count_level(level, build, stage, timeout):
+    # count one level from its placed database, or from its synthesized netlist
+    level_dir = os.path.join(build, level)
+    placed = os.path.join(level_dir, "placed.odb")
+    synthesized = os.path.join(level_dir, "synth.v")
+    if stage == "placed" or (stage == "auto" and os.path.isfile(placed)):
+        source = need_file(placed)
+    else:
+        source = need_file(synthesized)
+    block_lefs = []
+    if level == "qlg_top" and source.endswith(".v"):
+        block_lefs.append(need_file(os.path.join(build, "qlg_quad", "qlg_quad.lef")))
+    work = os.path.join(level_dir, "gating_vt")
+    os.makedirs(work, exist_ok=True)
+    log = os.path.join(work, "count.log")
+    tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_gating_vt.tcl")
+    env = dict(os.environ, LEVEL=level, SOURCE=source, BLOCK_LEFS=" ".join(block_lefs))
+    say(f"counting {level} from {source}, log in {log}")
+    start = time.time()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", tcl],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                    env=env, timeout=timeout)
+            handle.write(result.stdout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"openroad timed out after {timeout} s on {level}")
+    if result.returncode != 0:
+        for line in result.stdout.splitlines()[-10:]:
+            print(f"  {line}")
+        raise CheckError(f"openroad exited with {result.returncode} on {level}, see {log}")
+    found = [RESULT.fullmatch(line) for line in result.stdout.splitlines() if line.startswith("gating vt: result")]
+    if len(found) != 1 or found[0] is None:
+        raise CheckError(f"no readable result line for {level} in {log}")
+    keys = ("cells", "slvt", "flops", "gated", "gates", "partitions")
+    counts = dict(zip(keys, (int(value) for value in found[0].groups())))
+    say(f"{level} counted in {time.time() - start:.0f} s")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Share of gated flops and of SLVT cells over both levels.")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--stage", choices=["auto", "placed", "synth"], default="auto",
+                        help="netlist to count: after placement, after synthesis, or the latest that exists")
+    parser.add_argument("--top-rtl", default="rtl/top/qlg_top.sv")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each level")
+    args = parser.parse_args()
+
+    if shutil.which("openroad") is None:
+        raise CheckError("openroad is not on PATH")
+    with open(need_file(args.top_rtl)) as handle:
+        match = re.search(r"parameter\s+int\s+NUM_QUADS\s*=\s*(\d+)", handle.read())
+    if not match:
+        raise CheckError(f"no NUM_QUADS default in {args.top_rtl}")
+    quads = int(match.group(1))
+    say(f"NUM_QUADS {quads} in {args.top_rtl}")
+
+    quad = count_level("qlg_quad", args.build, args.stage, args.timeout)
+    top = count_level("qlg_top", args.build, args.stage, args.timeout)
+    whole = {key: quads * quad[key] + top[key] for key in ("cells", "slvt", "flops", "gated")}
+
+    # print the figures with their limits
+    failures = []
+    say(f"{'':24s} {'gated flops':>22s} {'SLVT cells':>22s}")
+    rows = [("qlg_quad", quad), ("qlg_top", top), (f"both levels, {quads} quads", whole)]
+    for label, counts in rows:
+        gated = share(counts["gated"], counts["flops"])
+        slvt = share(counts["slvt"], counts["cells"])
+        say(f"{label:24s} {counts['gated']:7d} of {counts['flops']:6d} {gated:5.1f}%"
+            f" {counts['slvt']:7d} of {counts['cells']:6d} {slvt:5.1f}%")
+        if slvt > SLVT_MAX:
+            failures.append(f"SLVT share of {label} is {slvt:.1f}%, above {SLVT_MAX:.0f}%")
+    say(f"{quad['gates']} clock gates in qlg_quad, {top['gates']} in qlg_top")
+    overall = share(whole["gated"], whole["flops"])
+    say(f"limits: gated flops at least {GATED_MIN:.0f}% of both levels, SLVT cells at most {SLVT_MAX:.0f}% "
+        f"of each level and of both")
+    if overall < GATED_MIN:
+        failures.append(f"gated flops are {overall:.1f}% of both levels, below {GATED_MIN:.0f}%")
+
+    # the top must hold the partitions that the figures assume
+    if quad["partitions"] != 0:
+        failures.append(f"qlg_quad holds {quad['partitions']} hardened blocks besides its banks")
+    if top["partitions"] != quads:
+        failures.append(f"the qlg_top netlist holds {top['partitions']} partitions, NUM_QUADS is {quads}")
+
+    for failure in failures:
+        say(f"FAIL: {failure}")
+    if failures:
+        raise CheckError(f"{len(failures)} problems")
+    say("PASS: clock gating and SLVT share within their limits")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CheckError as error:
+        print(f"gating vt: FAIL: {error}", flush=True)
+        sys.exit(1)
+    except Exception as error:
+        print(f"gating vt: FAIL: {type(error).__name__}: {error}", flush=True)
+        sys.exit(1)
