@@ -355,4 +355,4 @@ An operation completes when its register write is made, when its beat enters the
 Test ports
 ----------
 
-In mode ``shift`` (``scan_en`` 1, ``test_mode`` 1) both clocks run at 10 ns and in phase. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open. Each partition has 8 chains, and each of the top's 16 chains runs through three partition chains and a share of the top's ``core_clk`` registers. The ``fab_clk`` registers are appended to chain 15. In the RTL ``scan_out`` is tied low, and the chains are stitched in the flow.
+In mode ``shift`` (``scan_en`` 1, ``test_mode`` 1) both clocks run at 10 ns and in phase. ``test_mode`` bypasses the reset synchronizers and the reset handshake between the domains, so each reset pin acts directly on its own domain, and it forces every clock gate open. The reset table above holds with ``test_mode`` low. With ``test_mode`` high, a core-side AHB access in the first cycles after the core reset ends can still see the core in reset and end with ERROR. Each partition has 8 chains, and each of the top's 16 chains runs through three partition chains and a share of the top's ``core_clk`` registers. The ``fab_clk`` registers are appended to chain 15. In the RTL ``scan_out`` is tied low, and the chains are stitched in the flow.

@@ -574,6 +574,34 @@ module qlg_quad_tb;
     end
     timed_phase("DERIV then a write to its bank", ops, 20, 62, 84, 1'b0);
 
+    // a write into a DERIV bank that issues late defers nothing
+    timed_phase("DERIV, late write to its bank, reader", source.late_writer_chain(3'd1, OWN, 12), 16, 44, 168);
+
+    // a write sent after a DERIV has issued: the reader of the DERIV completes
+    // at most 11 cycles after it (read at the edge after the DERIV's write)
+    for (int gap = 2; gap < 8; gap++) begin
+      for (int bank_kind = 0; bank_kind < 3; bank_kind++) begin
+        op_list_t ops;
+        ops = source.late_write_case(3'd1, OWN, bank_kind);
+        wait_idle("late write");
+        retire_cycle.delete();
+        enqueue(ops[0]);
+        wait_cycles(gap);
+        enqueue(ops[1]);
+        enqueue(ops[2]);
+        wait_idle("late write");
+        if (retire_cycle.size() != 3 || retire_cycle[2] - retire_cycle[0] > 11) begin
+          fail($sformatf("late write to bank kind %0d after %0d cycles: the DERIV's reader completed %0d cycles after it", bank_kind, gap, retire_cycle[2] - retire_cycle[0]));
+        end
+      end
+    end
+
+    // a reader right behind a DERIV row that a write pushed a cycle late
+    for (int i = 0; i < 96; i++) begin
+      enqueue_list(source.deferral_case(3'd1, OWN, i % 4, 1'((i / 4) % 2), ((i / 8) % 2 == 1) ? OP_ATTR : OP_FMA, (i / 16) % 3, i >= 48 && i % 3 == 0, i % 6));
+    end
+    wait_idle("deferred DERIV rows");
+
     source.no_stall = 1'b1;
     source.weight = '{45, 35, 0, 20, 0, 0, 0, 0};
     source.slots = 8'h03;
@@ -655,12 +683,15 @@ module qlg_quad_tb;
     end
     wait_idle("cancelling cases");
 
-    // every derivative over directed quads
-    for (int set = 0; set < 32; set++) begin
+    // every derivative over directed quads, close values, rounding ties and cancellations
+    for (int set = 0; set < 84; set++) begin
       op = source.noise(OP_ATTR);
       op.slot = 3'd7;
       op.dst = 5'd8;
-      enqueue_attr(op, set < 8 ? derivative_beat(set) : close_beat());
+      if (set < 8) enqueue_attr(op, derivative_beat(set));
+      else if (set < 32) enqueue_attr(op, close_beat());
+      else if (set < 64) enqueue_attr(op, tie_beat());
+      else enqueue_attr(op, near_beat());
       op.dst = 5'd9;
       enqueue_attr(op, {4{32'h8000_0000}});
       for (int kind = 0; kind < 4; kind++) begin

@@ -232,6 +232,147 @@ package qlg_tb_pkg;
     return beat;
   endfunction
 
+  // Two values whose sum or difference falls on a rounding tie
+  // The lesser value lies d places below the greater one. Its low d bits
+  // are exactly one half of the greater value's last place, or one unit
+  // above or below that, so the result needs the round and sticky bits
+  // of the aligned lesser operand. Half of the pairs are exact ties of a
+  // difference whose even neighbour is the upper one, with the lesser
+  // operand inside the adder's guard bits.
+  function automatic void tie_pair(output logic [31:0] greater, output logic [31:0] lesser);
+    int exponent;
+    int d;
+    bit exact;
+    logic [23:0] x;
+    logic [23:0] y;
+    logic [23:0] low;
+    logic [23:0] whole;
+    exponent = $urandom_range(150, 100);
+    exact = $urandom_range(1);
+    if (exact) d = $urandom_range(4, 2);
+    else if ($urandom_range(1) == 0) d = $urandom_range(5, 1);
+    else d = $urandom_range(27, 6);
+    x = {1'b1, 23'($urandom)};
+    case ($urandom_range(5))
+      0: x[22:0] = 23'd0;
+      1: x[22:0] = 23'h7F_FFFF;
+      2: x[22:0] = 23'($urandom_range(3));
+      default: ;
+    endcase
+    y = {1'b1, 23'($urandom)};
+    if (d <= 24) begin
+      low = (24'd1 << d) - 24'd1;
+      y = y & ~low;
+      case (exact ? 0 : $urandom_range(3))
+        0, 1: y = y | (24'd1 << (d - 1));
+        2: y = y | (24'd1 << (d - 1)) | 24'd1;
+        default: y = y | ((24'd1 << (d - 1)) - 24'd1);
+      endcase
+      y[23] = 1'b1;
+    end
+    greater = {1'($urandom_range(1)), 8'(exponent), x[22:0]};
+    lesser = {1'($urandom_range(1)), 8'(exponent - d), y[22:0]};
+
+    // keep the difference in the upper binade and make its upper neighbour even
+    if (exact) begin
+      whole = y >> d;
+      x[22] = 1'b1;
+      x[0] = whole[0];
+      greater = {greater[31], 8'(exponent), x[22:0]};
+      lesser[31] = greater[31];
+    end
+  endfunction
+
+  // Four pixels whose differences along rows or columns fall on ties
+  function automatic logic [127:0] tie_beat();
+    logic [31:0] p [4];
+    logic [31:0] greater;
+    logic [31:0] lesser;
+    int pairs [2][2];
+    if ($urandom_range(1) == 0) pairs = '{'{1, 0}, '{3, 2}};
+    else pairs = '{'{2, 0}, '{3, 1}};
+    for (int i = 0; i < 2; i++) begin
+      tie_pair(greater, lesser);
+      if ($urandom_range(1) == 0) begin
+        p[pairs[i][0]] = greater;
+        p[pairs[i][1]] = lesser;
+      end else begin
+        p[pairs[i][0]] = lesser;
+        p[pairs[i][1]] = greater;
+      end
+    end
+    return {p[3], p[2], p[1], p[0]};
+  endfunction
+
+  // Two values of nearly equal magnitude, so that their difference cancels
+  // The significands agree above a random bit and the carry or borrow of
+  // their difference runs through a random span of equal bits.
+  function automatic void near_pair(output logic [31:0] x, output logic [31:0] y);
+    logic [23:0] m;
+    logic [23:0] n;
+    int exponent;
+    int low;
+    int high;
+    exponent = $urandom_range(150, 100);
+    m = {1'b1, 23'($urandom)};
+    low = $urandom_range(22);
+    high = $urandom_range(22, low);
+    case ($urandom_range(4))
+      // a run of ones that the carry of one unit crosses
+      0: begin
+        for (int i = low; i <= high; i++) m[i] = 1'b1;
+        n = m + (24'd1 << low);
+        if (n[23] == 1'b0) n = m - (24'd1 << low);
+      end
+      // a run of zeros that the borrow of one unit crosses
+      1: begin
+        for (int i = low; i <= high; i++) m[i] = 1'b0;
+        n = m - (24'd1 << low);
+        if (n[23] == 1'b0) n = m + (24'd1 << low);
+      end
+      // equal above a bit, random below it
+      2: begin
+        n = m;
+        n[low] = ~m[low];
+        for (int i = 0; i < low; i++) n[i] = 1'($urandom);
+      end
+      // the same value
+      3: n = m;
+      // one binade apart: just above and just below a power of two
+      default: begin
+        m = {1'b1, 23'($urandom) >> (22 - low)};
+        n = {1'b1, ~(23'($urandom) >> (22 - high))};
+        x = {1'($urandom_range(1)), 8'(exponent), m[22:0]};
+        y = {x[31], 8'(exponent - 1), n[22:0]};
+        if ($urandom_range(3) == 0) y[31] = ~y[31];
+        if ($urandom_range(1) == 0) begin
+          logic [31:0] swap;
+          swap = x;
+          x = y;
+          y = swap;
+        end
+        return;
+      end
+    endcase
+    n[23] = 1'b1;
+    x = {1'($urandom_range(1)), 8'(exponent), m[22:0]};
+    y = {x[31], 8'(exponent), n[22:0]};
+    if ($urandom_range(3) == 0) y[31] = ~y[31];
+  endfunction
+
+  // Four pixels whose differences cancel along rows or columns
+  function automatic logic [127:0] near_beat();
+    logic [31:0] p [4];
+    if ($urandom_range(1) == 0) begin
+      near_pair(p[1], p[0]);
+      near_pair(p[3], p[2]);
+    end else begin
+      near_pair(p[2], p[0]);
+      near_pair(p[3], p[1]);
+    end
+    return {p[3], p[2], p[1], p[0]};
+  endfunction
+
   // FMA operands whose addend nearly cancels the product
   function automatic void cancelling_operands(output logic [31:0] a, output logic [31:0] b, output logic [31:0] c);
     logic [31:0] product;
@@ -516,6 +657,199 @@ package qlg_tb_pkg;
         ops.push_back(op);
         remember(op);
       end
+      return ops;
+    endfunction
+
+    // A DERIV, at once an FMA or ATTR whose top row takes the write cycle of
+    // one DERIV row, then a reader of the DERIV result
+    // The DERIV row is written a cycle late, so the reader must wait one more
+    // cycle for it. A two-operation chain ahead of the DERIV makes the others
+    // queue up, so that they issue back to back. Padding writes ahead of the
+    // chain move the DERIV through the issue stage's in-flight entries.
+    // Registers 20 to 31 are only read, and the results are exported.
+    function op_list_t deferral_case(logic [2:0] slot, logic [7:0] quad_mask, int bank, bit bottom, logic [3:0] writer, int reader, bit conflict, int padding);
+      op_list_t ops;
+      op_t op;
+      logic [4:0] result;
+      logic [4:0] written;
+      logic [4:0] copy;
+      result = 5'(4 * $urandom_range(1) + bank);
+      written = 5'(8 + 4 * $urandom_range(1) + (bank + int'(bottom)) % 4);
+      copy = 5'(18 + $urandom_range(1));
+
+      // pad, then slow the queue down
+      op = noise(OP_FMA);
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      op.src_a = 6'd28;
+      op.src_b = 6'd29;
+      op.src_c = 6'd30;
+      for (int i = 0; i < padding; i++) begin
+        op.dst = 5'(16 + i % 2);
+        ops.push_back(op);
+      end
+      op.dst = 5'd16;
+      op.src_a = 6'd28;
+      op.src_b = 6'd29;
+      op.src_c = 6'd30;
+      ops.push_back(op);
+      op.dst = 5'd17;
+      op.src_a = 6'd16;
+      op.src_b = 6'd29;
+      op.src_c = 6'd31;
+      ops.push_back(op);
+
+      // derivative, with or without a bank conflict among its sources
+      op = noise(OP_DERIV);
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      op.dst = result;
+      op.src_a = 6'd21;
+      op.src_b = conflict ? 6'd25 : 6'd26;
+      op.src_c = conflict ? 6'd29 : 6'd31;
+      op.sat = 1'b0;
+      ops.push_back(op);
+
+      // write into the bank of one DERIV row
+      op = noise(writer);
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      op.dst = written;
+      op.src_a = 6'd20;
+      op.src_b = 6'd25;
+      op.src_c = 6'd30;
+      ops.push_back(op);
+
+      // read the derivative as early as the interlock allows
+      case (reader)
+        0, 2: begin
+          op = noise(reader == 0 ? OP_FMA : OP_DERIV);
+          op.dst = copy;
+          op.src_a = {1'b0, result};
+          op.src_b = {1'b0, 5'(28 + (bank + 1) % 4)};
+          op.src_c = {1'b0, 5'(28 + (bank + 2) % 4)};
+          op.sat = 1'b0;
+        end
+        default: begin
+          op = noise(OP_EXPORT);
+          op.src_a = {1'b0, result};
+        end
+      endcase
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      ops.push_back(op);
+
+      // export what was written
+      op = noise(OP_EXPORT);
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      op.src_a = {1'b0, written};
+      ops.push_back(op);
+      if (reader != 1) begin
+        op.src_a = {1'b0, copy};
+        ops.push_back(op);
+      end
+      forget();
+      return ops;
+    endfunction
+
+    // Groups of four: an FMA P that reads the last group's C, a DERIV D, an
+    // FMA W that reads P and writes into the bank of one D row, and an FMA C
+    // that reads D
+    // W waits six cycles for P, so its write never meets D's and no D row is
+    // deferred. C reads D at the edge after D is written (P at 0, D at 2,
+    // written at 13, C at 14), and the next P reads C at 24: a group takes
+    // 24 cycles. Registers 20 to 31 are only read.
+    function op_list_t late_writer_chain(logic [2:0] slot, logic [7:0] quad_mask, int groups);
+      op_list_t ops;
+      op_t op;
+      logic [4:0] copy;
+      logic [4:0] product;
+      logic [4:0] result;
+      logic [4:0] written;
+      copy = 5'd8;
+      for (int i = 0; i < groups; i++) begin
+        product = 5'(16 + i % 4);
+        result = 5'(12 + (i / 2) % 4);
+        written = 5'(4 * ((i / 8) % 2) + (int'(result[1:0]) + i % 2) % 4);
+
+        op = noise(OP_FMA);
+        op.quad_mask = quad_mask;
+        op.slot = slot;
+        op.dst = product;
+        op.src_a = {1'b0, copy};
+        op.src_b = {1'b0, 5'(24 + (copy + 1) % 4)};
+        op.src_c = {1'b0, 5'(24 + (copy + 2) % 4)};
+        op.mod_a = 2'b00;
+        op.mod_b = 2'b01;
+        op.mod_c = 2'b00;
+        op.sat = 1'b1;
+        ops.push_back(op);
+
+        op.op_class = OP_DERIV;
+        op.dst = result;
+        op.src_a = 6'd21;
+        op.src_b = 6'd26;
+        op.src_c = 6'd31;
+        op.deriv = 2'($urandom);
+        op.sat = 1'b0;
+        ops.push_back(op);
+
+        op.op_class = OP_FMA;
+        op.dst = written;
+        op.src_a = {1'b0, product};
+        op.src_b = {1'b0, 5'(28 + (product + 1) % 4)};
+        op.src_c = {1'b0, 5'(28 + (product + 2) % 4)};
+        op.sat = 1'b1;
+        ops.push_back(op);
+
+        copy = 5'(8 + (i + 1) % 4);
+        op.dst = copy;
+        op.src_a = {1'b0, result};
+        op.src_b = {1'b0, 5'(28 + (result + 1) % 4)};
+        op.src_c = {1'b0, 5'(28 + (result + 2) % 4)};
+        ops.push_back(op);
+      end
+      forget();
+      return ops;
+    endfunction
+
+    // A DERIV D, an FMA W into a chosen bank, and an FMA C that reads D
+    // The bench sends W some cycles after D, so W issues after D with the
+    // queue empty between them. W's write then never meets D's, whatever
+    // its bank (0: neither D row, 1: D's top row bank, 2: D's bottom row bank).
+    function op_list_t late_write_case(logic [2:0] slot, logic [7:0] quad_mask, int bank_kind);
+      op_list_t ops;
+      op_t op;
+      logic [4:0] result;
+      result = 5'(12 + $urandom_range(3));
+
+      op = noise(OP_DERIV);
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      op.dst = result;
+      op.src_a = 6'd21;
+      op.src_b = 6'd26;
+      op.src_c = 6'd31;
+      op.sat = 1'b0;
+      ops.push_back(op);
+
+      op = noise(OP_FMA);
+      op.quad_mask = quad_mask;
+      op.slot = slot;
+      op.dst = 5'(4 * $urandom_range(1) + (int'(result[1:0]) + (bank_kind == 0 ? 2 : bank_kind - 1)) % 4);
+      op.src_a = 6'd20;
+      op.src_b = 6'd25;
+      op.src_c = 6'd30;
+      ops.push_back(op);
+
+      op.dst = 5'(8 + $urandom_range(3));
+      op.src_a = {1'b0, result};
+      op.src_b = {1'b0, 5'(28 + (result + 1) % 4)};
+      op.src_c = {1'b0, 5'(28 + (result + 2) % 4)};
+      op.sat = 1'b0;
+      ops.push_back(op);
+      forget();
       return ops;
     endfunction
 

@@ -7,7 +7,8 @@ module qlg_top_tb;
   import qlg_model_pkg::qlg_model;
   import qlg_model_pkg::export_beat_t;
 
-  localparam int QUADS = 8;
+  localparam int QUADS = 6;
+  localparam logic [7:0] PRESENT = 8'((1 << QUADS) - 1);
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_FORCE_ON = 12'h004;
   localparam logic [11:0] ADDR_HOLDOFF = 12'h008;
@@ -151,6 +152,7 @@ module qlg_top_tb;
   int lod_ready_pct = 100;
   bit exp_stall = 1'b0;
   bit lod_stall = 1'b0;
+  int ready_period = 0;
 
   // handshakes seen by the coming edge
   bit op_fire = 1'b0;
@@ -165,6 +167,7 @@ module qlg_top_tb;
   // core reset tracking
   bit core_window = 1'b0;
   int core_window_edges = 0;
+  bit core_pin_released = 1'b0;
   bit model_was_reset = 1'b0;
   bit feed_abort = 1'b0;
   int feeding = 0;
@@ -190,11 +193,13 @@ module qlg_top_tb;
   endfunction
 
   // Queue an operation, with its attribute beats in a shuffled quad order
+  // Mask bits of absent quads get beats too, as an interpolator with eight
+  // quads would send them, and the top must drop them.
   function automatic void enqueue(op_t op);
     int order[$];
     attr_item_t item;
     if (op.op_class == OP_ATTR) begin
-      for (int q = 0; q < QUADS; q++) begin
+      for (int q = 0; q < 8; q++) begin
         if (op.quad_mask[q]) order.push_back(q);
       end
       order.shuffle();
@@ -215,10 +220,10 @@ module qlg_top_tb;
   function automatic void enqueue_attr(op_t op, logic [127:0] beats[QUADS]);
     attr_item_t item;
     op.op_class = OP_ATTR;
-    for (int q = 0; q < QUADS; q++) begin
+    for (int q = 0; q < 8; q++) begin
       if (!op.quad_mask[q]) continue;
       item.quad = 3'(q);
-      item.data = beats[q];
+      item.data = (q < QUADS) ? beats[q] : random_beat(20);
       item.op_number = ops_enqueued;
       model.push_attr(q, item.data);
       attr_queue.push_back(item);
@@ -261,7 +266,7 @@ module qlg_top_tb;
     check_sources_known(op);
     model.apply(op);
     ops_accepted++;
-    retired_expected += count_ones(op.quad_mask);
+    retired_expected += count_ones(op.quad_mask & PRESENT);
     accept_cycle.push_back(cycle);
     last_progress = cycle;
     op_valid = 1'b0;
@@ -282,9 +287,41 @@ module qlg_top_tb;
     attr_valid = 1'b0;
   endfunction
 
+  // Round robin in the gathers: while the quads of fair_quads all have
+  // beats waiting, none of them sends three beats in a row on a port
+  logic [7:0] fair_quads = 8'h00;
+  int run_quad[2] = '{-1, -1};
+  int run_length[2] = '{0, 0};
+  int longest_run[2] = '{0, 0};
+  string port_name[2] = '{"export", "LOD"};
+  longint export_cycle[8];
+
+  function automatic void check_turns(int port, int quad);
+    bit waiting;
+    int pending;
+    if (!fair_quads[quad]) return;
+    if (trace) $display("turn %0d: port %0d quad %0d", cycle, port, quad);
+    if (quad == run_quad[port]) begin
+      run_length[port]++;
+    end else begin
+      run_quad[port] = quad;
+      run_length[port] = 1;
+    end
+    waiting = 1'b1;
+    for (int q = 0; q < QUADS; q++) begin
+      pending = (port == 0) ? model.export_pending(q) : model.lod_pending(q);
+      if (fair_quads[q] && q != quad && pending < 2) waiting = 1'b0;
+    end
+    if (!waiting) return;
+    if (run_length[port] > longest_run[port]) longest_run[port] = run_length[port];
+    if (run_length[port] > 2) fail($sformatf("%s port: quad %0d sent %0d beats in a row while quads %b had beats waiting", port_name[port], quad, run_length[port], fair_quads));
+  endfunction
+
   function automatic void export_taken(export_beat_t beat);
     string message;
     if (!model.check_export(beat, message)) fail(message);
+    check_turns(0, int'(beat.quad));
+    export_cycle[beat.quad] = cycle;
     beats_taken++;
     last_progress = cycle;
   endfunction
@@ -293,6 +330,7 @@ module qlg_top_tb;
     string message;
     if (beat[63:30] !== 34'd0) fail($sformatf("LOD beat %h has nonzero bits 63:30", beat));
     if (!model.check_lod(beat, message)) fail(message);
+    check_turns(1, int'(beat[21:19]));
     lods_taken++;
     last_progress = cycle;
   endfunction
@@ -366,6 +404,10 @@ module qlg_top_tb;
 
     exp_ready = !exp_stall && $urandom_range(99) < exp_ready_pct;
     lod_ready = !lod_stall && $urandom_range(99) < lod_ready_pct;
+    if (ready_period > 0) begin
+      exp_ready = cycle % ready_period == 0;
+      lod_ready = exp_ready;
+    end
   endfunction
 
   // One core cycle, a little after the rising edge
@@ -373,17 +415,19 @@ module qlg_top_tb;
     cycle++;
     if (trace) $display("core %0d %0t rst %b op %b/%b attr %b/%b exp %b/%b q%0d lod %b/%b window %b/%0d", cycle, $realtime, core_rst_n, op_valid, op_ready, attr_valid, attr_ready, exp_valid, exp_ready, exp_quad, lod_valid, lod_ready, core_window, core_window_edges);
 
-    // follow the core reset pin
+    // follow the core reset pin; a pin that falls again starts a new window
     if (!core_rst_n) begin
-      if (!core_window) begin
+      if (!core_window || core_pin_released) begin
         core_window = 1'b1;
         core_window_edges = 0;
         model_was_reset = 1'b0;
       end
+      core_pin_released = 1'b0;
+    end else if (core_window) begin
+      core_pin_released = 1'b1;
     end
     if (core_window) begin
       core_window_edges++;
-      if (core_window_edges == 5) core_reset_state();
       if (core_window_edges > 5 && core_rst_n && op_ready === 1'b1) core_window = 1'b0;
       if (core_window_edges > 400) begin
         fail("op_ready never returned after the core reset");
@@ -396,6 +440,10 @@ module qlg_top_tb;
     if (attr_fire) attr_accepted();
     if (exp_fire) export_taken(exp_seen);
     if (lod_fire) lod_taken(lod_seen);
+
+    // Clear the model only after the fifth edge's transfers, because a beat
+    // may still leave at that edge and was produced before the reset.
+    if (core_window && core_window_edges == 5) core_reset_state();
 
     check_core_outputs();
     drive_core_inputs();
@@ -796,7 +844,11 @@ module qlg_top_tb;
     real retired_rate;
     int stream_ops;
     int count_start;
+    logic [7:0] working;
+    int quads_working;
 
+    working = quad_mask & PRESENT;
+    quads_working = count_ones(working);
     source.bounded = 1'b1;
     source.no_stall = 1'b1;
     source.weight = '{100, 0, 0, 0, 0, 0, 0, 0};
@@ -819,16 +871,16 @@ module qlg_top_tb;
     retired_start_cycle = cycle;
     wait_cycles(1000);
     read_status(status);
-    if (status[7:0] != quad_mask || status[15:8] != quad_mask) fail($sformatf("STATUS %h during the stream, expected busy and enabled %b", status, quad_mask));
+    if (status[7:0] != working || status[15:8] != working) fail($sformatf("STATUS %h during the stream, expected busy and enabled %b", status, working));
     wait (cycle >= window_start + 2400);
     window_end = cycle;
     last = ops_accepted;
     ahb_read(ADDR_RETIRED, retired_end, resp);
     retired_end_cycle = cycle;
-    fma_per_cycle = real'(last - count_start) * count_ones(quad_mask) * 4.0 / real'(window_end - window_start);
+    fma_per_cycle = real'(last - count_start) * quads_working * 4.0 / real'(window_end - window_start);
     retired_rate = real'(retired_end - retired_start) * 4.0 / real'(retired_end_cycle - retired_start_cycle);
-    $display("stream on quads %b: %0d operations over %0d cycles, %0.3f FMAs per cycle; RETIRED gives %0.3f", quad_mask, last - count_start, window_end - window_start, fma_per_cycle, retired_rate);
-    if (fma_per_cycle < 1.99 * count_ones(quad_mask)) fail($sformatf("throughput %0.3f FMAs per cycle on %0d quads", fma_per_cycle, count_ones(quad_mask)));
+    $display("stream on quads %b (mask %b): %0d operations over %0d cycles, %0.3f FMAs per cycle; RETIRED gives %0.3f", working, quad_mask, last - count_start, window_end - window_start, fma_per_cycle, retired_rate);
+    if (fma_per_cycle < 1.99 * quads_working) fail($sformatf("throughput %0.3f FMAs per cycle on %0d quads", fma_per_cycle, quads_working));
     if (retired_rate < 0.98 * fma_per_cycle || retired_rate > 1.02 * fma_per_cycle) fail($sformatf("RETIRED rate %0.3f differs from the port rate %0.3f", retired_rate, fma_per_cycle));
     if (report_figures) begin
       $display("FIGURE fma_per_cycle %0.4f", fma_per_cycle);
@@ -903,7 +955,7 @@ module qlg_top_tb;
     end
   endfunction
 
-  // Run the cases 32 at a time: one pixel of one quad each, all sharing modifiers
+  // Run the cases four per quad at a time: one pixel each, all sharing modifiers
   task automatic run_cases();
     logic [127:0] beats_a[QUADS];
     logic [127:0] beats_b[QUADS];
@@ -916,11 +968,11 @@ module qlg_top_tb;
       group.delete();
       group.push_back(cases[index]);
       index++;
-      while (index < cases.size() && group.size() < 32 && cases[index].mod_a == group[0].mod_a && cases[index].mod_b == group[0].mod_b && cases[index].mod_c == group[0].mod_c && cases[index].sat == group[0].sat) begin
+      while (index < cases.size() && group.size() < 4 * QUADS && cases[index].mod_a == group[0].mod_a && cases[index].mod_b == group[0].mod_b && cases[index].mod_c == group[0].mod_c && cases[index].sat == group[0].sat) begin
         group.push_back(cases[index]);
         index++;
       end
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < 4 * QUADS; i++) begin
         arith_case_t item;
         item = group[i % group.size()];
         beats_a[i / 4][32*(i % 4) +: 32] = item.a;
@@ -1032,8 +1084,14 @@ module qlg_top_tb;
     op.slot = 3'd6;
     op.dst = 5'd9;
     enqueue_attr(op, beats_c);
-    for (int i = 0; i < 4; i++) begin
-      for (int q = 0; q < QUADS; q++) beats_a[q] = close_beat();
+    for (int i = 0; i < 9; i++) begin
+      for (int q = 0; q < QUADS; q++) begin
+        case (i % 3)
+          0: beats_a[q] = close_beat();
+          1: beats_a[q] = tie_beat();
+          default: beats_a[q] = near_beat();
+        endcase
+      end
       op = source.noise(OP_ATTR);
       op.quad_mask = 8'hFF;
       op.slot = 3'd6;
@@ -1072,6 +1130,43 @@ module qlg_top_tb;
     check_retired("derivatives and LOD");
   endtask
 
+  // Two quads at a time with beats waiting at slowed ports: the quads of one
+  // column meet in their own stage, neighbours in a row meet in the later one
+  // A quad can have only two beats between issue and its column buffer, so
+  // the ports take one beat in eight cycles to keep both buffers full.
+  task automatic run_turns();
+    logic [7:0] pairs[$];
+    int row;
+    op_t op;
+    row = (QUADS + 1) / 2;
+    for (int c = 0; c < QUADS - row; c++) pairs.push_back(8'((1 << c) | (1 << (c + row))));
+    for (int c = 0; c + 1 < row; c++) pairs.push_back(8'(3 << c));
+    for (int c = row; c + 1 < QUADS; c++) pairs.push_back(8'(3 << c));
+    source.slots = 8'h01;
+    enqueue(mask_op(8'hFF, 3'd0, 32'd0));
+    ready_period = 8;
+    foreach (pairs[i]) begin
+      for (int port = 0; port < 2; port++) begin
+        wait_idle("gather turns");
+        fair_quads = pairs[i];
+        run_quad = '{-1, -1};
+        for (int k = 0; k < 16; k++) begin
+          if (port == 0) begin
+            op = export_op(pairs[i], 3'd0, 5'($urandom_range(31)));
+          end else begin
+            op = source.make(OP_LOD);
+            op.quad_mask = pairs[i];
+          end
+          enqueue(op);
+        end
+        wait_idle("gather turns");
+        fair_quads = 8'h00;
+      end
+    end
+    ready_period = 0;
+    $display("gather turns: longest run %0d on the export port and %0d on the LOD port", longest_run[0], longest_run[1]);
+  endtask
+
   // Random ready patterns on both output ports
   task automatic test_backpressure();
     source.weight = '{26, 8, 20, 6, 30, 6, 2, 2};
@@ -1096,6 +1191,7 @@ module qlg_top_tb;
     feed(150);
     set_ports(50, 50, 0, 0);
     wait_idle("back-pressure");
+    run_turns();
     set_ports(100, 100, 0, 0);
     check_slots(8'h03, 8'hFF, 31);
     wait_idle("back-pressure read-back");
@@ -1194,6 +1290,45 @@ module qlg_top_tb;
       ops.push_back(op);
     end
     timed_phase("DERIV then a write to its bank", ops, 24, 62, 76);
+
+    // a write into a DERIV bank that issues late defers nothing
+    timed_phase("DERIV, late write to its bank, reader", source.late_writer_chain(3'd1, 8'hFF, 12), 16, 44, 168);
+
+    // a write sent after a DERIV has issued defers nothing, so the reader's
+    // result leaves as early whichever bank the write used
+    wait_idle("late writes");
+    for (int q = 0; q < QUADS; q++) begin
+      for (int gap = 2; gap < 7; gap++) begin
+        longint latency[3];
+        for (int bank_kind = 0; bank_kind < 3; bank_kind++) begin
+          op_list_t ops;
+          longint sent;
+          ops = source.late_write_case(3'd1, 8'(1 << q), bank_kind);
+          while (op_queue.size() != 0 || op_valid || pending_beats() != 0) @(posedge core_clk);
+          wait_cycles(40);
+          enqueue(ops[0]);
+          wait (op_queue.size() == 0 && !op_valid);
+          wait_cycles(gap);
+          enqueue(ops[1]);
+          enqueue(ops[2]);
+          enqueue(export_op(8'(1 << q), 3'd1, ops[2].dst));
+          wait (op_queue.size() == 0 && !op_valid);
+          sent = cycle;
+          while (pending_beats() != 0) @(posedge core_clk);
+          latency[bank_kind] = export_cycle[q] - sent;
+        end
+        if (latency[1] != latency[0] || latency[2] != latency[0]) begin
+          fail($sformatf("quad %0d, write %0d cycles after a DERIV: its reader's export took %0d, %0d and %0d cycles for a write to another bank, the top row's and the bottom row's", q, gap, latency[0], latency[1], latency[2]));
+        end
+      end
+    end
+
+    // a reader right behind a DERIV row that a write pushed a cycle late
+    for (int i = 0; i < 96; i++) begin
+      enqueue_list(source.deferral_case(3'd1, 8'hFF, i % 4, 1'((i / 4) % 2), ((i / 8) % 2 == 1) ? OP_ATTR : OP_FMA, (i / 16) % 3, i >= 48 && i % 3 == 0, i % 6));
+      while (op_queue.size() > 16) @(posedge core_clk);
+    end
+    wait_idle("deferred DERIV rows");
 
     // FMA, DERIV and ATTR mixed with no dependence that waits: no lost issue slot
     source.no_stall = 1'b1;
@@ -1321,7 +1456,7 @@ module qlg_top_tb;
     expect_write(ADDR_FORCE_ON, 32'h0000_005A, OKAY, "gating");
     wait_cycles(20);
     read_status(status);
-    if (status[15:0] !== 16'h5A00) fail($sformatf("STATUS %h with FORCE_ON 5A, expected 5A00", status));
+    if (status[15:0] !== {8'h5A & PRESENT, 8'h00}) fail($sformatf("STATUS %h with FORCE_ON 5A, expected %h00", status, 8'h5A & PRESENT));
     // forced partitions still work
     fill_slots(8'h08, 8'hFF);
     check_slots(8'h08, 8'h5A, 31);
@@ -1426,7 +1561,7 @@ module qlg_top_tb;
       end
     join_none
     ahb_write(ADDR_FORCE_ON, 32'h0000_0081, resp);
-    expect_read(ADDR_FORCE_ON, resp == OKAY ? 32'h0000_0081 : 32'h0000_0024, '1, OKAY, "FORCE_ON after a write that met the core reset");
+    expect_read(ADDR_FORCE_ON, resp == OKAY ? 32'(8'h81 & PRESENT) : 32'h0000_0024, '1, OKAY, "FORCE_ON after a write that met the core reset");
     wait (core_rst_n === 1'b1);
     wait (model_was_reset && feeding == 0);
     wait (!core_window);
@@ -1452,6 +1587,87 @@ module qlg_top_tb;
     wait_cycles(30);
     read_status(status);
     if (status[15:0] !== 16'h2400) fail($sformatf("STATUS %h when idle after the reset pulse, expected 2400", status));
+    run_reset_races();
+  endtask
+
+  // One access of a sweep: FORCE_ON or HOLDOFF written, STATUS or RETIRED read
+  task automatic race_access(int trial, inout logic [31:0] force_on, inout logic [31:0] holdoff, output logic [11:0] address, output logic resp);
+    logic [31:0] data;
+    case (trial % 4)
+      0: begin
+        address = ADDR_FORCE_ON;
+        data = 32'($urandom);
+        ahb_write(address, data, resp);
+        if (resp == OKAY) force_on = 32'(data[7:0] & PRESENT);
+      end
+      1: begin
+        address = ADDR_STATUS;
+        ahb_read(address, data, resp);
+      end
+      2: begin
+        address = ADDR_HOLDOFF;
+        data = 32'($urandom);
+        ahb_write(address, data, resp);
+        if (resp == OKAY) holdoff = 32'(data[7:0]);
+      end
+      default: begin
+        address = ADDR_RETIRED;
+        ahb_read(address, data, resp);
+      end
+    endcase
+  endtask
+
+  // Accesses that meet a core reset at every phase of the crossing: as the
+  // reset arrives, and while the control copies are sent again after one
+  // A write that ends with ERROR changes nothing.
+  task automatic run_reset_races();
+    logic [31:0] force_on;
+    logic [31:0] holdoff;
+    logic [11:0] address;
+    logic resp;
+    int refused;
+    force_on = 32'h24;
+    holdoff = 32'h00;
+    expect_write(ADDR_FORCE_ON, force_on, OKAY, "reset races");
+    expect_write(ADDR_HOLDOFF, holdoff, OKAY, "reset races");
+    refused = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      int delay;
+      delay = (trial < 16) ? trial : trial - 16;
+      if (trial < 16) begin
+        fork
+          pulse_core_reset(12);
+        join_none
+        repeat (delay / 2) @(posedge fab_clk);
+      end else begin
+        pulse_core_reset(2);
+        repeat (delay) @(posedge fab_clk);
+        fork
+          begin
+            repeat (3) @(posedge fab_clk);
+            pulse_core_reset(12);
+          end
+        join_none
+      end
+      if (trial < 16 && delay % 2 == 1) #(fab_period * 0.5);
+      race_access(trial, force_on, holdoff, address, resp);
+      if (resp == ERROR) refused++;
+      wait (core_rst_n === 1'b1);
+      wait (model_was_reset && !core_window);
+      wait_cycles(4);
+      expect_read(ADDR_FORCE_ON, force_on, '1, OKAY, $sformatf("FORCE_ON after race %0d (%h ended %b)", trial, address, resp));
+      expect_read(ADDR_HOLDOFF, holdoff, 32'hFF, OKAY, $sformatf("HOLDOFF after race %0d (%h ended %b)", trial, address, resp));
+    end
+    $display("reset races: %0d of 40 accesses refused", refused);
+
+    // the copies that the core uses are the fabric's
+    expect_write(ADDR_HOLDOFF, 32'd0, OKAY, "reset races");
+    wait_cycles(30);
+    begin
+      logic [31:0] status;
+      read_status(status);
+      if (status[15:8] !== force_on[7:0]) fail($sformatf("STATUS %h after the reset races, expected clock enables %h", status, force_on[7:0]));
+    end
   endtask
 
   // Fabric reset alone in mid-traffic
@@ -1507,7 +1723,7 @@ module qlg_top_tb;
     check_retired("after fabric reset");
     wait_cycles(30);
     read_status(status);
-    if (status[15:0] !== 16'h8100) fail($sformatf("STATUS %h after the fabric reset, expected 8100 from the core's own FORCE_ON", status));
+    if (status[15:0] !== {8'h81 & PRESENT, 8'h00}) fail($sformatf("STATUS %h after the fabric reset, expected %h00 from the core's own FORCE_ON", status, 8'h81 & PRESENT));
     expect_write(ADDR_FORCE_ON, 32'h0000_0000, OKAY, "fabric reset");
     wait_cycles(30);
     read_status(status);
@@ -1518,6 +1734,51 @@ module qlg_top_tb;
     retired_total = retired_expected;
     check_retired("fabric reset read-back");
     if (retired_total == 0) fail("bench error: no operation counted");
+    run_test_mode();
+  endtask
+
+  // Test mode with scan off: resets come straight from the pins and the
+  // design works as in function mode
+  task automatic run_test_mode();
+    #(core_period * 0.3);
+    test_mode = 1'b1;
+    $display("test mode on at cycle %0d", cycle);
+    wait_cycles(4);
+    source.forget();
+    fill_slots(8'h01, 8'hFF);
+    check_slots(8'h01, 8'hFF, 31);
+    wait_idle("test mode");
+
+    // core reset from the pin; the fabric side learns of its end a little later
+    pulse_core_reset(6);
+    wait (model_was_reset && !core_window);
+    wait_cycles(60);
+    expect_write(ADDR_FORCE_ON, 32'h0000_0002, OKAY, "test mode after a core reset");
+    source.forget();
+    fill_slots(8'h01, 8'hFF);
+    check_slots(8'h01, 8'hFF, 31);
+    wait_idle("test mode core reset");
+    check_retired("test mode core reset");
+
+    // fabric reset from the pin
+    @(posedge fab_clk);
+    #(fab_period * 0.61);
+    fab_rst_n = 1'b0;
+    repeat (6) @(posedge fab_clk);
+    #(fab_period * 0.61);
+    fab_rst_n = 1'b1;
+    expect_read(ADDR_ID, ID_VALUE, '1, OKAY, "ID after a fabric reset in test mode");
+    expect_read(ADDR_FORCE_ON, 32'd0, '1, OKAY, "FORCE_ON after a fabric reset in test mode");
+
+    #(core_period * 0.3);
+    test_mode = 1'b0;
+    $display("test mode off at cycle %0d", cycle);
+    wait_cycles(8);
+    expect_write(ADDR_FORCE_ON, 32'd0, OKAY, "after test mode");
+    fill_slots(8'h02, 8'hFF);
+    check_slots(8'h02, 8'hFF, 31);
+    wait_idle("after test mode");
+    check_retired("after test mode");
   endtask
 
   // Register map and responses
@@ -1537,12 +1798,17 @@ module qlg_top_tb;
 
     // read-write registers
     expect_write(ADDR_FORCE_ON, 32'hFFFF_FFFF, OKAY, "FORCE_ON");
-    expect_read(ADDR_FORCE_ON, 32'h0000_00FF, '1, OKAY, "FORCE_ON upper bits");
-    expect_write(ADDR_FORCE_ON, 32'h0000_00A5, OKAY, "FORCE_ON");
-    expect_read(ADDR_FORCE_ON, 32'h0000_00A5, '1, OKAY, "FORCE_ON");
+    expect_read(ADDR_FORCE_ON, 32'(PRESENT), '1, OKAY, "FORCE_ON upper bits");
     wait_cycles(10);
     read_status(status);
-    if (status[15:0] !== 16'hA500) fail($sformatf("STATUS %h with FORCE_ON A5, expected A500", status));
+    if (status[15:0] !== {PRESENT, 8'h00}) fail($sformatf("STATUS %h with FORCE_ON all ones, expected %h00", status, PRESENT));
+    expect_write(ADDR_FORCE_ON, 32'h0000_00A5, OKAY, "FORCE_ON");
+    expect_read(ADDR_FORCE_ON, 32'(8'hA5 & PRESENT), '1, OKAY, "FORCE_ON");
+    wait_cycles(10);
+    read_status(status);
+    if (status[15:0] !== {8'hA5 & PRESENT, 8'h00}) fail($sformatf("STATUS %h with FORCE_ON A5, expected %h00", status, 8'hA5 & PRESENT));
+    expect_write(ADDR_FORCE_ON, 32'h0000_00C0, OKAY, "FORCE_ON");
+    expect_read(ADDR_FORCE_ON, 32'(8'hC0 & PRESENT), '1, OKAY, "FORCE_ON of absent partitions");
     expect_write(ADDR_HOLDOFF, 32'hFFFF_FF3C, OKAY, "HOLDOFF");
     expect_read(ADDR_HOLDOFF, 32'h0000_003C, 32'hFF, OKAY, "HOLDOFF");
 
