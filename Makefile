@@ -154,11 +154,13 @@ mutants-top:
 	$(SIGNOFF_RUN) signoff/qlg_top.toml --only mutants --out $(BUILD)/signoff/qlg_top.mutants
 
 # continuous integration
-# Each step runs even when another failed, and the tally closes the run. Run
-# with -j 3: benches and mutants are independent of the flow, while the flow
-# steps share stage files and so run one after another. Every tool keeps to
-# its own $(THREADS) threads.
+# Each step runs even when another failed, and the tally closes the run.
+# Benches and mutants are independent of the flow and run beside it, three
+# steps at a time unless CI_JOBS says otherwise, while the flow steps share
+# stage files and so run one after another. Every tool keeps to its own
+# $(THREADS) threads.
 CI := $(BUILD)/ci
+CI_JOBS ?= 3
 CI_STEPS := ci-flow early check-floorplan mutants-top bench-top mutants-quad bench-quad
 CI_RESULTS := $(addprefix $(CI)/,$(addsuffix .result,$(CI_STEPS)))
 
@@ -179,7 +181,7 @@ $(CI)/%.result: FORCE
 ci:
 	@rm -rf $(CI)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 $(CI_RESULTS); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_RESULTS); \
 	echo "ci: finished in $$(( $$(date +%s) - start )) s"; \
 	passed=$$(cat $(CI_RESULTS) | grep -c '^passed$$'); \
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \

@@ -220,7 +220,7 @@ The die is a rectangle of about 2:1 with the partitions in two rows of three (ro
 
 Inside a partition, in its own frame, inputs enter on the north edge and outputs and the clock pin sit on the south edge. The four banks form a 2x2 block in the middle, 2 x 8.36 um plus a collector column wide and 2 x 33.6 = 67.2 um tall, with their pin edges facing the collector column between them. FMA pipe 0 lies west of the bank block and pipe 1 east of it, each fed by its half of the collector's words over the banks on M5 and M6. The operation queue and issue stage sit at the north edge, and the derivative network, writeback select and the export and LOD buffers at the south edge, where both pipes' results meet. A bank block stacked above both pipes would leave about 17 um of height for all the logic, so the pipes flank it.
 
-The partition's size follows from its synthesized area at 54% utilization of cells and macros. The four macros take 4 x 8.36 x 33.6 = 1,124 um^2. With the planned 26,000 cells of about 3,150 um^2, the partition needs (3,150 + 1,124) / 0.54 = 7,900 um^2, about 93.5 x 84.5 um. The die is then 4 x 93.5 + 3 x 6 + 2 x 9 = 410 um wide and 2 x 84.5 + 3 x 12 = 205 um tall. Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
+The partition's size follows from its synthesized area at 54% utilization of cells and macros. The four macros take 4 x 8.36 x 33.6 = 1,124 um^2, and the synthesized cells after the scan swap take about 5,200 um^2, so the partition needs about (5,200 + 1,124) / 0.54 = 11,700 um^2 of core. For a die of 2:1 with two rows of three, a partition of width W and height H must satisfy (3W + 2 x 6 + 2 x 9) = 2 (2H + 3 x 12), so W = (4H + 42) / 3. That gives a core of 132.6 x 88.6 um inside a 1.08 um margin, and a partition of 134.8 x 90.7 um, with its width on a 0.432 um grid so that every copy's pins land on the top's M5 tracks. The die is then 3 x 134.8 + 2 x 6 + 2 x 9 = 434.4 um wide and 2 x 90.7 + 3 x 12 = 217.4 um tall, 2.0:1. The bank block leaves 88.6 - 67.2 = 21.4 um of height for the north and south strips, and about 51 um of width for each pipe. Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
 
 Clock plan
 ----------
@@ -238,6 +238,29 @@ Scan
 ----
 
 Scan is full, with ASAP7's SDFH flops, which have no asynchronous reset, so every register resets synchronously behind the reset synchronizers. Each partition has 8 chains. The top has 16 chains, and each runs through three partition chains (48 in all) and a share of the top's ``core_clk`` registers, with a lockup latch at every crossing between a partition and the top. The ``fab_clk`` registers are appended to chain 15 behind a lockup latch. No chain ends on a synchronizer's first stage.
+
+Size and quad count
+-------------------
+
+The specification plans 26,000 cells for a partition and 13,000 for the top, and ``NUM_QUADS`` sets the size, planned 8 and accepted 6 to 8. The first synthesis of the complete function gave 38,272 cells for a partition (4,381 flops, about 4,400 inverters behind the QN-only flops, and the two FMA pipes and two subtractors at about 20,000) and 20,004 for the top with eight partitions. The planned partition size is therefore corrected to about 38,500 cells, and the group is built with ``NUM_QUADS`` = 6, the count that comes nearest the planned 221,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_QUADS``
+     - Synthesized cells
+     - SRAMs
+   * - 6
+     - 6 x 38,488 + 14,113 = 245,041
+     - 24
+   * - 7
+     - about 7 x 38,488 + 17,000 = 286,400
+     - 28
+   * - 8
+     - 8 x 38,272 + 20,004 = 326,180
+     - 32
+
+The counts for six partitions come from the synthesis of the committed RTL (``make synth``), and the one for eight from the first synthesis. The figure for seven is interpolated. Nothing was added to reach a size and no function was cut, so the planned size of 221,000 cells and 32 SRAMs is missed by the design as built. The placed counts are in the README's target table.
 
 Targets
 -------
@@ -268,7 +291,7 @@ Targets
    * - static IR drop
      - 0.4% in the partition and 2.0% in the top grid at full load
    * - cells
-     - partition about 26,000, top about 13,000, 221,000 placed in all with 32 SRAMs
+     - partition about 26,000, top about 13,000, 221,000 placed in all with 32 SRAMs (corrected above to about 38,500 for a partition, with six partitions)
 
 Full load is the sustained all-quad workload of the testbench, with every bank reading and writing. Power is measured from the testbench's idle, two-quad and full-load activity on the routed netlist.
 

@@ -36,7 +36,9 @@ set width_grid 0.432
 # mirrored. A y grid of 2.16 um puts their edges on rows and their M4 pins on
 # tracks.
 set macro_master $bank_master
-set collector_width 13.284
+# The column carries the banks' read and write ports as well as the
+# collector. At 13.3 um wide its vertical tracks overflowed in global routing.
+set collector_width 19.872
 set macro_y_grid 2.16
 set macro_halo {1.08 1.08}
 
@@ -82,9 +84,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 
 # clock tree
-# Each SRAM clock pin joins the register leaf nearest to it after the tree is
-# built. Flat timing reads hold inside a partition a few ps worse than the
-# partition alone, so hold is repaired with a margin.
+# Each SRAM gets a buffer beside the register leaf nearest to it after the
+# tree is built. Flat timing reads hold inside a partition a few ps worse than
+# the partition alone, so hold is repaired with a margin.
 set macro_clock_pins {rclk wclk}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -92,4 +94,6 @@ set hold_margin 10.0
 
 # routing
 set routing_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill cells are placed in every Vt flavor, since each row needs fill of the
+# flavor beside it.
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

@@ -67,7 +67,7 @@ set bump_landing 20.0
 # placement
 set place_density 0.55
 set placement_options {}
-set repair_setup 0
+set repair_setup 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set scan_chains 16

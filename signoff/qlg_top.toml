@@ -28,6 +28,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops at the floorplan and its chains stitched through the partitions after global placement"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["lod_data[30]", "lod_data[31]", "lod_data[32]", "lod_data[33]", "lod_data[34]", "lod_data[35]", "lod_data[36]", "lod_data[37]", "lod_data[38]", "lod_data[39]", "lod_data[40]", "lod_data[41]", "lod_data[42]", "lod_data[43]", "lod_data[44]", "lod_data[45]", "lod_data[46]", "lod_data[47]", "lod_data[48]", "lod_data[49]", "lod_data[50]", "lod_data[51]", "lod_data[52]", "lod_data[53]", "lod_data[54]", "lod_data[55]", "lod_data[56]", "lod_data[57]", "lod_data[58]", "lod_data[59]", "lod_data[60]", "lod_data[61]", "lod_data[62]", "lod_data[63]"]
+reason = "the reserved LOD fields are zero"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at every change of clock"
+
 # test ports and the shift mode
 # Scan enable and test mode settle between shift and capture, and scan data
 # gets half the period on each side. In shift mode the functional ports keep
@@ -101,5 +112,5 @@ reason = "the lockup latch ahead of the fabric registers of chain 15; both clock
 # bumps on a 50 um grid from 25 um off the south-west corner, as a checkerboard;
 # each is fed at the M9 straps of its own rail under its landing (from the pdn stage)
 [power]
-sources.VDD = [["M9", 30.280, 25.000], ["M9", 20.280, 25.000], ["M9", 130.280, 25.000], ["M9", 120.280, 25.000], ["M9", 230.280, 25.000], ["M9", 220.280, 25.000], ["M9", 330.280, 25.000], ["M9", 320.280, 25.000], ["M9", 430.280, 25.000], ["M9", 420.280, 25.000], ["M9", 80.280, 75.000], ["M9", 70.280, 75.000], ["M9", 180.280, 75.000], ["M9", 170.280, 75.000], ["M9", 280.280, 75.000], ["M9", 270.280, 75.000], ["M9", 380.280, 75.000], ["M9", 370.280, 75.000], ["M9", 480.280, 75.000], ["M9", 470.280, 75.000], ["M9", 30.280, 125.000], ["M9", 20.280, 125.000], ["M9", 130.280, 125.000], ["M9", 120.280, 125.000], ["M9", 230.280, 125.000], ["M9", 220.280, 125.000], ["M9", 330.280, 125.000], ["M9", 320.280, 125.000], ["M9", 430.280, 125.000], ["M9", 420.280, 125.000], ["M9", 80.280, 175.000], ["M9", 70.280, 175.000], ["M9", 180.280, 175.000], ["M9", 170.280, 175.000], ["M9", 280.280, 175.000], ["M9", 270.280, 175.000], ["M9", 380.280, 175.000], ["M9", 370.280, 175.000], ["M9", 480.280, 175.000], ["M9", 470.280, 175.000], ["M9", 30.280, 225.000], ["M9", 20.280, 225.000], ["M9", 130.280, 225.000], ["M9", 120.280, 225.000], ["M9", 230.280, 225.000], ["M9", 220.280, 225.000], ["M9", 330.280, 225.000], ["M9", 320.280, 225.000], ["M9", 430.280, 225.000], ["M9", 420.280, 225.000]]
-sources.VSS = [["M9", 75.280, 25.000], ["M9", 65.280, 25.000], ["M9", 175.280, 25.000], ["M9", 165.280, 25.000], ["M9", 275.280, 25.000], ["M9", 265.280, 25.000], ["M9", 375.280, 25.000], ["M9", 365.280, 25.000], ["M9", 475.280, 25.000], ["M9", 465.280, 25.000], ["M9", 25.280, 75.000], ["M9", 15.280, 75.000], ["M9", 125.280, 75.000], ["M9", 115.280, 75.000], ["M9", 225.280, 75.000], ["M9", 215.280, 75.000], ["M9", 325.280, 75.000], ["M9", 315.280, 75.000], ["M9", 425.280, 75.000], ["M9", 415.280, 75.000], ["M9", 75.280, 125.000], ["M9", 65.280, 125.000], ["M9", 175.280, 125.000], ["M9", 165.280, 125.000], ["M9", 275.280, 125.000], ["M9", 265.280, 125.000], ["M9", 375.280, 125.000], ["M9", 365.280, 125.000], ["M9", 475.280, 125.000], ["M9", 465.280, 125.000], ["M9", 25.280, 175.000], ["M9", 15.280, 175.000], ["M9", 125.280, 175.000], ["M9", 115.280, 175.000], ["M9", 225.280, 175.000], ["M9", 215.280, 175.000], ["M9", 325.280, 175.000], ["M9", 315.280, 175.000], ["M9", 425.280, 175.000], ["M9", 415.280, 175.000], ["M9", 75.280, 225.000], ["M9", 65.280, 225.000], ["M9", 175.280, 225.000], ["M9", 165.280, 225.000], ["M9", 275.280, 225.000], ["M9", 265.280, 225.000], ["M9", 375.280, 225.000], ["M9", 365.280, 225.000], ["M9", 475.280, 225.000], ["M9", 465.280, 225.000]]
+sources.VDD = [["M9", 30.280, 25.000], ["M9", 20.280, 25.000], ["M9", 130.280, 25.000], ["M9", 120.280, 25.000], ["M9", 230.280, 25.000], ["M9", 220.280, 25.000], ["M9", 330.280, 25.000], ["M9", 320.280, 25.000], ["M9", 430.280, 25.000], ["M9", 420.280, 25.000], ["M9", 80.280, 75.000], ["M9", 70.280, 75.000], ["M9", 180.280, 75.000], ["M9", 170.280, 75.000], ["M9", 280.280, 75.000], ["M9", 270.280, 75.000], ["M9", 380.280, 75.000], ["M9", 370.280, 75.000], ["M9", 30.280, 125.000], ["M9", 20.280, 125.000], ["M9", 130.280, 125.000], ["M9", 120.280, 125.000], ["M9", 230.280, 125.000], ["M9", 220.280, 125.000], ["M9", 330.280, 125.000], ["M9", 320.280, 125.000], ["M9", 430.280, 125.000], ["M9", 420.280, 125.000], ["M9", 80.280, 175.000], ["M9", 70.280, 175.000], ["M9", 180.280, 175.000], ["M9", 170.280, 175.000], ["M9", 280.280, 175.000], ["M9", 270.280, 175.000], ["M9", 380.280, 175.000], ["M9", 370.280, 175.000]]
+sources.VSS = [["M9", 75.280, 25.000], ["M9", 65.280, 25.000], ["M9", 175.280, 25.000], ["M9", 165.280, 25.000], ["M9", 275.280, 25.000], ["M9", 265.280, 25.000], ["M9", 375.280, 25.000], ["M9", 365.280, 25.000], ["M9", 25.280, 75.000], ["M9", 15.280, 75.000], ["M9", 125.280, 75.000], ["M9", 115.280, 75.000], ["M9", 225.280, 75.000], ["M9", 215.280, 75.000], ["M9", 325.280, 75.000], ["M9", 315.280, 75.000], ["M9", 425.280, 75.000], ["M9", 415.280, 75.000], ["M9", 75.280, 125.000], ["M9", 65.280, 125.000], ["M9", 175.280, 125.000], ["M9", 165.280, 125.000], ["M9", 275.280, 125.000], ["M9", 265.280, 125.000], ["M9", 375.280, 125.000], ["M9", 365.280, 125.000], ["M9", 25.280, 175.000], ["M9", 15.280, 175.000], ["M9", 125.280, 175.000], ["M9", 115.280, 175.000], ["M9", 225.280, 175.000], ["M9", 215.280, 175.000], ["M9", 325.280, 175.000], ["M9", 315.280, 175.000], ["M9", 425.280, 175.000], ["M9", 415.280, 175.000]]

@@ -31,9 +31,11 @@ puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# hang each SRAM clock pin on the nearest register leaf of its own clock
+# give each SRAM a buffer beside the nearest register leaf of its clock
 # A leaf is a net driven by a tree buffer that reaches the root through tree
-# buffers alone, so that the pin sees the insertion of ungated registers.
+# buffers alone. The SRAM's buffer takes the leaf buffer's input, so the SRAM
+# is clocked with those registers and adds no load to their leaf. It is the
+# largest tree buffer, since each SRAM clock pin loads 25 fF.
 proc tree_leaves {net} {
   set leaves {}
   set has_flop 0
@@ -56,8 +58,15 @@ proc tree_leaves {net} {
   }
   return $leaves
 }
+set pins_by_macro {}
 foreach entry $macro_clocks {
   lassign $entry pin root
+  dict lappend pins_by_macro [[$pin getInst] getName] $entry
+}
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set added 0
+dict for {name entries} $pins_by_macro {
+  lassign [lindex $entries 0] pin root
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e30
@@ -67,25 +76,44 @@ foreach entry $macro_clocks {
       lassign [[$driver getInst] getLocation] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best [$driver getInst]
         set best_distance $distance
       }
     }
   }
-  if {$best eq ""} {
-    set best $root
+  set input_net $root
+  lassign [list [expr {int($x)}] [expr {int($y)}]] buffer_x buffer_y
+  if {$best ne ""} {
+    foreach input [$best getITerms] {
+      if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        set input_net [$input getNet]
+      }
+    }
+    lassign [$best getLocation] buffer_x buffer_y
   }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$added]
+  set net [odb::dbNet_create $block clknet_macro_$added]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "cts: %s clocked by clkbuf_macro_%d from %s, %.1f um away" $name $added \
+    [$input_net getName] [ord::dbu_to_microns $best_distance]]
+  incr added
 }
+
+# legalize the tree and the SRAM buffers
+detailed_placement
 
 # read the constraints again with the tree built
 # The port budgets then count from the mean arrival at the registers.
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
-detailed_placement
 
 # report the tree
 report_clock_skew -digits 1
@@ -96,7 +124,10 @@ repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
-# legalize
+# legalize, then repair setup again where the hold buffers moved cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,9 +6,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # route and count the violations left
 set reports $out/reports
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detail route: $violations violations"
 if {$violations > 0} {

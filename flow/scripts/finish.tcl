@@ -5,8 +5,16 @@ source flow/scripts/load.tcl
 load_stage routed
 set block [ord::get_db_block]
 
-# fill the empty sites and connect the fill to the supplies
-filler_placement $fill_cells
+# fill the empty sites
+set fillers {}
+foreach cell $fill_cells {
+  foreach tag $vt_tags {
+    lappend fillers ${cell}_$tag
+  }
+}
+filler_placement $fillers
+
+# connect the fill to the supplies
 global_connect
 check_placement -verbose
 
@@ -15,6 +23,21 @@ write_db $out/final.odb.part
 write_def $out/final.def
 write_verilog $out/final.v
 file rename -force $out/final.odb.part $out/final.odb
+
+# stream the layout with the cells' GDS
+# The register file has no GDS, so its cell is left empty.
+set flow_util [file dirname [file dirname $platform_dir]]/util
+set cell_gds {}
+foreach tag $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+exec python3 $flow_util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
+  --output $out/klayout.lyt --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs --reference-dir $out
+exec env GDS_ALLOW_EMPTY=$bank_master klayout -zz -rd design_name=$top -rd in_def=$out/final.def \
+  -rd in_files=[join $cell_gds] -rd seal_file= -rd out_file=$out/final.part.gds \
+  -rd tech_file=$out/klayout.lyt -rd layer_map= -r $flow_util/def2stream.py >@ stdout 2>@ stderr
+file rename -force $out/final.part.gds $out/final.gds
+puts "finish: $out/final.gds written"
 
 # time the extracted layout at both corners
 set ::clock_tree_built 1
@@ -38,18 +61,3 @@ set tns [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "finish: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
-
-# stream the layout with the cells' GDS
-# The register file has no GDS, so its cell is left empty.
-set flow_util [file dirname [file dirname $platform_dir]]/util
-set cell_gds {}
-foreach tag $vt_tags {
-  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
-}
-exec python3 $flow_util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
-  --output $out/klayout.lyt --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs --reference-dir $out
-exec env GDS_ALLOW_EMPTY=$bank_master klayout -zz -rd design_name=$top -rd in_def=$out/final.def \
-  -rd in_files=[join $cell_gds] -rd seal_file= -rd out_file=$out/final.gds.part \
-  -rd tech_file=$out/klayout.lyt -rd layer_map= -r $flow_util/def2stream.py >@ stdout 2>@ stderr
-file rename -force $out/final.gds.part $out/final.gds
-puts "finish: $out/final.gds written"

@@ -7,6 +7,17 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# give each constant load a tie cell of its own
+# Synthesis leaves one tie cell in a module, and a multiplier's compressor
+# tree takes about 1,650 constant inputs from one, more than a router can
+# carry on one net. The new cells are named under their loads' units, so
+# they join the same placement guides.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # guide each unit to its part of the floorplan
 # The pipes flank the bank block, the queues sit in the north strip and the
 # derivative network and buffers in the south strip, which also takes the

@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps of setup uncertainty, from the stage's own report (ideal clocks before the clock tree). Area is the placed cell area with the utilization of the core. No run has reached detailed routing's end, so the DRC column is empty. The records beside this table give the cause and the fix where a run decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis (``first_synthesis.rst``)
+     - 1ff9007
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,620 and 20,004 cells
+   * - quad place 1 (``quad_place_1.rst``)
+     - 37b479b
+     - qlg_quad, 115.3 x 104.8 um
+     - global placement
+     - -18.1
+     - -123.7
+     -
+     -
+     -
+     - 6,425 um^2, 55%
+   * - top place 1 (``top_place_1.rst``)
+     - 37b479b
+     - qlg_top, 8 partitions
+     - global placement
+     - -399.3
+     - -26,261
+     -
+     -
+     -
+     - 22,220 cells
+   * - quad place 2
+     - f307f79
+     - qlg_quad, 134.8 x 90.7 um
+     - global placement
+     - -15.4
+     - -107.6
+     -
+     -
+     -
+     - 6,476 um^2, 55%
+   * - top place 2 (``top_place_1.rst``)
+     - f307f79
+     - qlg_top, 6 partitions
+     - global placement
+     - -48.5
+     - -409.6
+     -
+     -
+     -
+     - 16,113 cells
+   * - top place 3 (``scan_top.rst``)
+     - 7b2e7d0 and later flow settings
+     - qlg_top, 6 partitions
+     - global placement
+     - -2.0
+     - -2.3
+     -
+     -
+     -
+     - 16,210 cells
+   * - quad CTS and global route (``quad_cts.rst``)
+     - working flow after 5c6c63c
+     - qlg_quad
+     - global route, detailed route started
+     - -1.8 after the tree, -81.5 at global route
+     - -3.9 after the tree
+     - 9.7 after the tree
+     - 0
+     -
+     - 43,092 cells
