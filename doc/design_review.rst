@@ -51,7 +51,7 @@ The plan was reviewed twice against the requirements, once before design work an
      - 8 partitions of 8 chains make 64 chains, but 15 top chains of four each hold only 60.
      - medium
      - All 16 top chains run through partition chains, four each with 8 partitions and three each with the 6 that are built, and the ``fab_clk`` registers are appended to chain 15 behind a lockup latch.
-     - scan shift simulation through every chain at both levels (not written yet)
+     - ``make check-scan``: every chain of both levels shifts in simulation (it found and now passes the top's chains 7 and 15)
    * - DR-9
      - A partition of about 93.5 x 84.5 um with the 67.2 um bank block stacked above both pipes leaves 17.3 um of height, about 1,600 um^2, for 3,200 um^2 of cells at 54%.
      - high
@@ -61,12 +61,12 @@ The plan was reviewed twice against the requirements, once before design work an
      - With 12 um gaps the partitions reach the die's ends, and 210 east pins must fit the center channel's 12 um on M4 and M6, beside the gather wires.
      - medium
      - 6 um gaps between partitions free a 9 um strip at each end, and the side pins spread along the whole edge and run vertically on M5 and M7 to the center channel.
-     - top pin placement, and global route with no overflow at the channel ends
+     - top pin placement and ``make check-floorplan`` (pin sides pass); the top's global route is not run yet
    * - DR-11
      - The top's 2,600 flops are ungated, so the group reaches 92% only by a point and the top alone has 0%.
      - medium
      - The top's skids, broadcast registers, gather stages and AHB registers load through clock gates on their load enables.
-     - the gated-flop script, per level and over both levels (not written yet)
+     - ``make check-gating-vt``: 92.8% of the top's flops and 94.7% over both levels are gated
    * - R2-1
      - The core is busy and an export beat waits with ``exp_ready`` low when only ``fab_rst_n`` falls. A rule that idles every data port while either domain is in reset withdraws ``exp_valid`` before the beat is taken, and the skid can then discard a beat that nobody received.
      - high

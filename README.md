@@ -10,11 +10,43 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is not signed off. The RTL, the reference model, both testbenches and the flow through placement are complete, and the partition has a clock tree. Routing, GDS, the hand-off views and a whole `signoff run` at either level are still to come, so every layout, timing and power target after placement is open. RTL freeze has not been declared.
 
-FIGURES_PENDING
+Figures are from commit 8defaf1 and the runs named beside them, which are recorded under [runs/](runs/runs.rst).
+
+| Item | State |
+|---|---|
+| specification, interface, review table | written ([doc/](doc/)) |
+| reference model | exact arithmetic, 0 mismatches against an exact rational reference on 500,000 vectors |
+| RTL | complete, `NUM_QUADS` = 6 |
+| testbenches | top 12 runs, partition 6 runs, all pass |
+| mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 (one survivor, listed) |
+| coverage | top 99.6% of lines and 99.1% of branches, partition 99.7% and 99.0% |
+| flow | both levels through placement, the partition through clock tree and global route |
+| sign-off | `--only lock,design,bench,mutants` and `--early` pass on both levels; no whole run yet |
+
+What is open stands in [signoff/pending](signoff/pending) with its figure. The largest items are routing and GDS of both levels, the top's clock tree, every timing, power and IR figure after routing, and the size of the design (below).
 
 ## Targets
 
-TARGETS_PENDING
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| throughput | 2 FMAs per quad per cycle | 2.0 (12 per cycle, 6 quads) | bench `workload`, CI |
+| read to FMA result written | 9 cycles | 9: a dependent chain runs at exactly one operation per 10 cycles | bench `latency` |
+| read to derivative result written | 12 cycles | 11, or 12 when deferred: a DERIV chain runs at one per 12 cycles | bench `latency` |
+| partition utilization | 54% | 54.5% at the floorplan, 61% after the clock tree | quad CTS |
+| top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, top place 3 |
+| core clock insertion, skew | 600 ps, 100 ps | not measured (no top clock tree); partition alone 244 to 331 ps | quad CTS |
+| SLVT cells | at most 28% | 6.1% over both levels (partition 6.2%, top 3.8%) | `check-gating-vt`, placed |
+| flops behind clock gates | at least 92% | 94.7% over both levels (partition 95.1%, top 92.8%) | `check-gating-vt`, placed |
+| idle power | at most 15% of full load | not measured (no routed netlist) | |
+| two-quad power | at most 40% of full load | not measured (no routed netlist) | |
+| static IR drop | 0.4% partition, 2.0% top | not measured (no routed database) | |
+| setup, partition | no negative slack | -1.8 ps after the clock tree, -56.7 ps at global route | quad CTS |
+| setup, top | no negative slack | -2.0 ps placed, ideal clocks | top place 3 |
+| cells | 221,000 placed, 32 SRAMs | 274,762 placed with 24 SRAMs (partition 43,092, top 16,210) | placed, 8defaf1 |
+| scan | every chain shifts | 8 partition chains, 16 top chains through 48 partition chains, all shift | `check-scan` |
+| no unknown control output after reset | | none | `check-reset-x` |
+
+The design misses its planned size. A partition with the complete function synthesizes to 38,488 cells against the planned 26,000, so six partitions (the lowest count the specification accepts) come nearest the planned 221,000 cells, and the group has 24 SRAMs instead of 32. The derivation is in the specification's section "Size and quad count". The RTL is not frozen.
 
 ## Running it
 
