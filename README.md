@@ -4,7 +4,7 @@ Castro-QLG is the fragment lane group of a GPU shader core. Its partitions (`qlg
 
 ![qlg_top placed, two rows of three partitions](runs/images/qlg_top_placed.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
@@ -50,7 +50,7 @@ The design misses its planned size. A partition with the complete function synth
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone took 740 s and passed all seven steps (commit 8defaf1).
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
@@ -77,4 +77,4 @@ A stage reruns only when the content of its inputs changes. Every tool runs with
 | `constraints`, `flow` | SDC per level, and the flow's settings and stage scripts |
 | `scripts` | the project's own checks |
 | `runs` | the run table, run records and layout pictures |
-| `doc` | specification, interface and review table |
+| `doc` | specification, interface, integration notes and review table |
