@@ -86,3 +86,13 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 0
      -
      - 43,092 cells
+   * - flatten trial (``flatten_trial.rst``)
+     - 7c3fd5f with the arithmetic leaves flattened, not committed
+     - qlg_quad, 123.1 x 81.8 um
+     - floorplan; placement stopped (GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     - 29,415 cells synthesized
