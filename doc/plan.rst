@@ -260,7 +260,7 @@ The specification plans 26,000 cells for a partition and 13,000 for the top, and
      - 8 x 38,272 + 20,004 = 326,180
      - 32
 
-The counts for six partitions come from the synthesis of the committed RTL (``make synth``), and the one for eight from the first synthesis. The figure for seven is interpolated. Nothing was added to reach a size and no function was cut, so the planned size of 221,000 cells and 32 SRAMs is missed by the design as built. The placed counts are in the README's target table.
+The counts for six partitions come from the synthesis of the committed RTL (``make synth``), and the one for eight from the first synthesis. The figure for seven is interpolated. Nothing was added to reach a size and no function was cut, so the planned size of 221,000 cells and 32 SRAMs is missed by the design as built. The placed counts are in the README's target table. Note that these counts come from hierarchical synthesis, which leaves about 1,650 constant inputs of each compressor tree unfolded. A trial that flattened the arithmetic leaves into their units gave 29,415 cells for a partition, and at that size seven partitions would come nearest the plan, so the count is to be chosen again once that synthesis has been placed.
 
 Targets
 -------

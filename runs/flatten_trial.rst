@@ -6,7 +6,7 @@ The placed partition holds 4,110 tie cells. Synthesis keeps the hierarchy, and e
     before  total cells 38488   flops 4381   qlg_fma_pipe and leaves about 19,000 for two pipes
     after   total cells 29415   flops 4259   qlg_fma_pipe 12,246 for two pipes, qlg_fp_sub 5,134
 
-The 122 flops that went are pipeline bits that hold a constant. The floorplan, sized from the smaller area, came out at 123.1 x 81.8 um, and placement then stopped because the fixed guide regions no longer fit::
+The 122 flops that went were not examined one by one. Constant pipeline bits are the likely cause. The floorplan, sized from the smaller area, came out at 123.1 x 81.8 um, and placement then stopped because the fixed guide regions no longer fit::
 
     [ERROR GPL-0301] Utilization 137.967 % exceeds 100%.
 
