@@ -31,7 +31,7 @@ The plan was reviewed twice against the requirements, once before design work an
      - FORCE_ON and HOLDOFF are set and the core alone is reset. The core's copies clear while AHB still reads the old values, and a write during a long core reset waits for an acknowledge held in reset, so the bus hangs or the write is lost.
      - high
      - Each domain's reset reaches the other, both ends of every handshake idle while either is in reset, core-side accesses during a core reset end with ERROR, and the fabric side sends every control register again when the core leaves reset.
-     - runs ``core_reset`` and ``fab_reset``: a write during the other domain's reset, read-back after it, an access in the first cycle after each reset
+     - runs ``core_reset`` and ``fabric_reset``: a write during the other domain's reset, read-back after it, an access in the first cycle after each reset
    * - DR-5
      - FMA B reads R5 five operations after FMA A writes it. An interlock that holds B until A leaves the pipeline makes every dependent pair lose a cycle, so the measured latency becomes 10.
      - high
@@ -71,12 +71,12 @@ The plan was reviewed twice against the requirements, once before design work an
      - The core is busy and an export beat waits with ``exp_ready`` low when only ``fab_rst_n`` falls. A rule that idles every data port while either domain is in reset withdraws ``exp_valid`` before the beat is taken, and the skid can then discard a beat that nobody received.
      - high
      - Only the core reset idles the operation, attribute, export and LOD ports. A fabric reset idles only the crossings and the AHB port.
-     - run ``fab_reset``: traffic through a fabric reset with the readies low and high, every beat once
+     - run ``fabric_reset``: traffic through a fabric reset with the readies low and high, every beat once
    * - R2-2
      - The master starts a write in the first ``fab_clk`` cycle after ``fab_rst_n`` rises, while the synchronized reset still holds the slave. With ``ahb_hreadyout`` at 1 the address phase is taken, ignored, and ends with OKAY, so the write is lost.
      - high
      - ``ahb_hreadyout`` stays low until the fabric internal reset has ended, and the interconnect holds ``ahb_hready`` low with it.
-     - run ``fab_reset``: a write in the first cycle after the reset ends, then read back
+     - run ``fabric_reset``: a write in the first cycle after the reset ends, then read back
    * - R2-3
      - a = 0x3F7FFFFF, b = 0x00800000, c = 0. Rounding to 24 bits and then flushing gives +0, and a reference that rounds on the denormal grid gives 0x00800000, so the model and the design can disagree on a case that random operands almost never reach.
      - medium
