@@ -225,7 +225,7 @@ The partition's size follows from its synthesized area at 54% utilization of cel
 Clock plan
 ----------
 
-``core_clk`` enters at the south-west corner, runs north on M7 to the center channel and then east as a balanced tree with four column taps. Each tap drives the gates of its column's two partitions, and each gate sits beside its partition's clock pin. The top's own registers hang on a branch delayed to match the partitions' internal insertion. The insertion delay is budgeted as 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against the specification's 600 ps. Skew is held within 100 ps across every ``core_clk`` register of both levels. Fine clock gates inside each partition gate every pipeline stage on its valid, so that at least 92% of all flops sit behind a gate. ``fab_clk`` reaches only the AHB slave and its side of the crossings.
+``core_clk`` enters at the south-west corner, runs north on M7 to the center channel and then east as a balanced tree with one tap for each of the three partition columns. Each tap drives the gates of its column's two partitions, and each gate sits beside its partition's clock pin. The top's own registers hang on a branch delayed to match the partitions' internal insertion. The insertion delay is budgeted as 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against the specification's 600 ps. Skew is held within 100 ps across every ``core_clk`` register of both levels. Fine clock gates inside each partition gate every pipeline stage on its valid, so that at least 92% of all flops sit behind a gate. ``fab_clk`` reaches only the AHB slave and its side of the crossings.
 
 Power grid and IR drop
 ----------------------
