@@ -50,7 +50,7 @@ The design misses its planned size. A partition with the complete function synth
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone took 740 s and passed all seven steps (commit 8defaf1).
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME took 680 s and passed all seven steps (commit 784f897).
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
