@@ -18,6 +18,11 @@ module qlg_fma_pipe (
 
   localparam int SUM_WIDTH = 76;
 
+  // The top Booth digit is never doubled or negative, so product sum bits 75
+  // to 50 are always ones. Those bits and the two constant digit bits are
+  // left out of the pipeline registers.
+  localparam int PRODUCT_WIDTH = 50;
+
   // F1 modifiers, special cases, exponents, Booth recoding
 
   logic        a_sign;
@@ -128,8 +133,8 @@ module qlg_fma_pipe (
   logic        f1_valid;
   logic [23:0] f1_multiplicand;
   logic [12:0] f1_digit_one;
-  logic [12:0] f1_digit_two;
-  logic [12:0] f1_digit_negative;
+  logic [11:0] f1_digit_two;
+  logic [11:0] f1_digit_negative;
   logic [31:0] f1_addend;
   logic [6:0]  f1_shift;
   logic [9:0]  f1_exponent;
@@ -147,8 +152,8 @@ module qlg_fma_pipe (
     if (in_valid) begin
       f1_multiplicand <= {~a_zero, a_fraction};
       f1_digit_one <= digit_one & {13{keep_product}};
-      f1_digit_two <= digit_two & {13{keep_product}};
-      f1_digit_negative <= digit_negative & {13{keep_product}};
+      f1_digit_two <= digit_two[11:0] & {12{keep_product}};
+      f1_digit_negative <= digit_negative[11:0] & {12{keep_product}};
       f1_addend <= in_move ? in_a : {8'd0, ~c_zero, c_fraction & {23{~c_zero}}};
       f1_shift <= shift;
       f1_exponent <= base_exponent;
@@ -178,8 +183,8 @@ module qlg_fma_pipe (
   ) u_multiplier (
     .multiplicand  (f1_multiplicand),
     .digit_one     (f1_digit_one),
-    .digit_two     (f1_digit_two),
-    .digit_negative(f1_digit_negative),
+    .digit_two     ({1'b0, f1_digit_two}),
+    .digit_negative({1'b0, f1_digit_negative}),
     .sum           (product_sum),
     .carry         (product_carry)
   );
@@ -194,7 +199,7 @@ module qlg_fma_pipe (
                               : {2'b00, addend_shifted[97:24]} ^ {SUM_WIDTH{f1_subtract}};
 
   logic                 f2_valid;
-  logic [SUM_WIDTH-1:0] f2_sum;
+  logic [PRODUCT_WIDTH-1:0] f2_sum;
   logic [SUM_WIDTH-1:0] f2_carry;
   logic [SUM_WIDTH-1:0] f2_addend;
   logic                 f2_sticky;
@@ -211,7 +216,7 @@ module qlg_fma_pipe (
   // Register F2
   always_ff @(posedge clk) begin
     if (f1_valid) begin
-      f2_sum <= product_sum;
+      f2_sum <= product_sum[PRODUCT_WIDTH-1:0];
       f2_carry <= product_carry;
       f2_addend <= addend_row;
       f2_sticky <= addend_sticky & ~f1_move;
@@ -240,7 +245,7 @@ module qlg_fma_pipe (
   qlg_carry_save_adder #(
     .WIDTH(SUM_WIDTH)
   ) u_merge (
-    .in0  (f2_sum),
+    .in0  ({{(SUM_WIDTH - PRODUCT_WIDTH){1'b1}}, f2_sum}),
     .in1  (f2_carry),
     .in2  (f2_addend),
     .sum  (merged_sum),
