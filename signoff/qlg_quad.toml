@@ -19,6 +19,12 @@ sdc = ["constraints/qlg_quad.sdc"]
 name = "shift"
 sdc = ["constraints/qlg_quad.sdc"]
 
+# Power and IR are judged over the bench's full-load stream, which the
+# workload run marks with its power_from_ns and power_to_ns figures.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -435,30 +435,154 @@ module qlg_quad_tb;
 
   // Tests
 
-  // Sustained conflict-free FMA stream, the partition's full load
+  // Full-load FMA for stream position index
+  // The top row reads every bank but (2 * index) mod 4 and the result goes to
+  // the bank after that one. With one issue every two cycles, the rows written
+  // at edges 9 and 10 then land in the one bank that those edges leave unread,
+  // so every bank is read or written at every edge.
+  function automatic op_t full_load_op(int index);
+    op_t op;
+    int spare;
+    int banks[$];
+    spare = (2 * index) % 4;
+    banks = '{(spare + 1) % 4, (spare + 2) % 4, (spare + 3) % 4};
+    banks.shuffle();
+    op = source.noise(OP_FMA);
+    op.src_a = {1'b0, source.pick_register(op.slot, banks[0], 1'b1, 1'b1)};
+    op.src_b = {1'b0, 5'(28 + banks[1])};
+    op.src_c = {1'b0, source.pick_register(op.slot, banks[2], 1'b1, 1'b1)};
+    op.mod_a = {1'($urandom_range(1)), 1'b0};
+    op.mod_b = 2'b00;
+    op.mod_c = {1'($urandom_range(1)), 1'b0};
+    op.sat = 1'b0;
+    op.dst = source.pick_register(op.slot, (spare + 1) % 4, 1'b1, 1'b1);
+    source.remember(op);
+    return op;
+  endfunction
+
+  task automatic feed_list(op_t ops[$]);
+    foreach (ops[i]) begin
+      while (op_queue.size() >= 6) @(posedge core_clk);
+      enqueue(ops[i]);
+    end
+  endtask
+
+  // Fill every register of the slots from attribute beats
+  task automatic fill_from_beats(logic [7:0] slot_set);
+    op_t op;
+    for (int s = 0; s < 8; s++) begin
+      if (!slot_set[s]) continue;
+      for (int r = 0; r < 32; r++) begin
+        op = source.noise(OP_ATTR);
+        op.slot = 3'(s);
+        op.dst = 5'(r);
+        while (op_queue.size() >= 6) @(posedge core_clk);
+        enqueue(op);
+      end
+    end
+  endtask
+
+  // Bank reads and writes of back-to-back operations, edge by edge
+  // Operation k of the run reads its rows at edges 2k and 2k + 1 and writes
+  // them at 2k + 9 and 2k + 10. Only the edges that the run both reads and
+  // writes are counted.
+  function automatic void check_bank_load(string what, op_t ops[$], int first, int count);
+    logic [3:0] read_at[];
+    logic [3:0] write_at[];
+    logic [5:0] sources[3];
+    int reads[4];
+    int writes[4];
+    int idle[4];
+    int edges;
+    op_t op;
+    read_at = new[2 * count + 10];
+    write_at = new[2 * count + 10];
+    foreach (read_at[e]) begin
+      read_at[e] = 4'd0;
+      write_at[e] = 4'd0;
+    end
+
+    // mark the banks of each row
+    for (int k = 0; k < count; k++) begin
+      op = ops[first + k];
+      sources = '{op.src_a, op.src_b, op.src_c};
+      for (int row = 0; row < 2; row++) begin
+        foreach (sources[i]) begin
+          if (!sources[i][5]) read_at[2 * k + row][(sources[i][1:0] + row) % 4] = 1'b1;
+        end
+        if (writes_register(op)) write_at[2 * k + 9 + row][(op.dst[1:0] + row) % 4] = 1'b1;
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int j = i + 1; j < 3; j++) begin
+          if (!sources[i][5] && !sources[j][5] && sources[i] != sources[j] && sources[i][1:0] == sources[j][1:0]) begin
+            fail($sformatf("%s: operation %0d reads one bank twice and costs the collector a cycle", what, first + k));
+          end
+        end
+      end
+    end
+
+    // count each bank's accesses
+    edges = 2 * count - 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      reads[bank] = 0;
+      writes[bank] = 0;
+      idle[bank] = 0;
+      for (int e = 10; e < 2 * count; e++) begin
+        reads[bank] += int'(read_at[e][bank]);
+        writes[bank] += int'(write_at[e][bank]);
+        idle[bank] += int'(!read_at[e][bank] && !write_at[e][bank]);
+      end
+      $display("%s: bank %0d reads %0.3f and writes %0.3f per cycle, idle in %0d of %0d cycles", what, bank, real'(reads[bank]) / edges, real'(writes[bank]) / edges, idle[bank], edges);
+    end
+    $display("%s: %0.3f bank reads and %0.3f bank writes per cycle", what, real'(reads.sum()) / edges, real'(writes.sum()) / edges);
+
+    // three reads and one write at every edge, in four different banks
+    for (int e = 10; e < 2 * count; e++) begin
+      if (!$onehot(write_at[e]) || $countones(read_at[e]) != 3 || (read_at[e] | write_at[e]) != 4'hF) begin
+        fail($sformatf("%s: edge %0d of the run reads banks %b and writes %b", what, e, read_at[e], write_at[e]));
+      end
+    end
+  endfunction
+
+  // Sustained FMA stream at full load
+  // Sign-off takes its activity from this whole run, so the fill and the
+  // read-back are kept short beside the stream.
   task automatic test_workload();
-    int first;
-    longint window_start;
+    int lead;
+    int count;
+    int base;
+    op_t ops[$];
     real from_ns;
     source.bounded = 1'b1;
     source.no_stall = 1'b1;
-    source.weight = '{100, 0, 0, 0, 0, 0, 0, 0};
     source.slots = 8'h0F;
-    fill_slots(8'h0F);
+    credit_delay_low = 1;
+    credit_delay_high = 2;
+    fill_from_beats(8'h0F);
     wait_idle("workload fill");
+
+    // build the stream, then send it
+    lead = 20;
+    count = 6000;
+    base = $urandom_range(1);
+    for (int i = 0; i < lead + count + 20; i++) ops.push_back(full_load_op(base + i));
     send_cycle.delete();
-    first = 40;
+    retire_cycle.delete();
     fork
-      feed(first + 1000 + 40);
+      feed_list(ops);
     join_none
-    wait (send_cycle.size() > first);
-    window_start = cycle;
+    wait (send_cycle.size() > lead);
     from_ns = $realtime;
-    wait (send_cycle.size() > first + 1000);
-    expect_span("workload", send_cycle, first, first + 1000, 2000);
+    wait (send_cycle.size() > lead + count);
+    expect_span("workload", send_cycle, lead, lead + count, 2 * count);
     $display("FIGURE power_from_ns %0.3f", from_ns);
     $display("FIGURE power_to_ns %0.3f", $realtime);
     wait_idle("workload");
+    expect_span("workload, completed", retire_cycle, lead, lead + count, 2 * count);
+    $display("workload: %0.3f FMAs per cycle", 4.0 * count / real'(retire_cycle[lead + count] - retire_cycle[lead]));
+    check_bank_load("workload", ops, lead, count);
+
+    // read back the results
     source.bounded = 1'b0;
     check_slots(8'h0F);
   endtask
