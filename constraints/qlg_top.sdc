@@ -140,14 +140,17 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 
 # The reset pins are asynchronous and enter through two-flop synchronizers, so
-# the path to the first stage is bounded to one core period.
-set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+# the path to the first stage is bounded to one core period. In shift, test
+# mode bypasses the synchronizers and the pins reach every register directly,
+# so the bound there is one shift period.
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # The reset pins have no hold relation to either clock.
 set_false_path -hold -from $reset_ports
 
 # crossings between core_clk and fab_clk
 # Every crossing is a handshake through a two-flop synchronizer, or data held
-# stable behind one. In shift mode the clocks are in phase and timed together.
+# stable behind one. In shift mode the clocks are in phase, and core to fabric
+# paths are timed together for the lockup latch of chain 15.
 if {$mode ne "shift"} {
   # Core to fabric crossings are bounded to one core period.
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
@@ -156,5 +159,10 @@ if {$mode ne "shift"} {
   # Core to fabric crossings have no hold relation, the clocks being asynchronous.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
   # Fabric to core crossings have no hold relation, the clocks being asynchronous.
+  set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+} else {
+  # Every chain runs from core to fabric registers and never back, so in shift
+  # a fabric register reaches core registers only at D pins and clock gate
+  # enables, which scan enable deselects.
   set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 }

@@ -31,6 +31,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops at the floorplan and its chains stitched through the partitions after global placement"
 
+[[inserted]]
+hold = { "g_quad*.u_quad/scan_in" = 0 }
+stage = "layout"
+reason = "the RTL ties each partition's scan inputs low, and the stitch drives them from lockup latches; with scan_en low no partition flop takes its scan input, as the partition's own equiv proves with its scan inputs free"
+
 # structure
 [[allow]]
 what = "constant_output"
