@@ -62,15 +62,17 @@ module qlg_top #(
   logic [127:0]           attr_word;
   logic [NUM_QUADS-1:0]   attr_pending;
   logic [ROW-1:0]         north_op_valid;
-  logic [95:0]            north_op_data;
+  logic [ROW-1:0][95:0]   north_op_data;
   logic [ROW-1:0]         north_attr_valid;
-  logic [127:0]           north_attr_data;
+  logic [ROW-1:0][127:0]  north_attr_data;
   logic [SOUTH_COUNT-1:0] south_op_valid;
-  logic [95:0]            south_op_data;
+  logic [SOUTH_COUNT-1:0][95:0] south_op_data;
   logic [SOUTH_COUNT-1:0] south_attr_valid;
-  logic [127:0]           south_attr_data;
+  logic [SOUTH_COUNT-1:0][127:0] south_attr_data;
   logic [NUM_QUADS-1:0]   quad_op_valid;
   logic [NUM_QUADS-1:0]   quad_attr_valid;
+  logic [NUM_QUADS-1:0][95:0] quad_op_data;
+  logic [NUM_QUADS-1:0][127:0] quad_attr_data;
 
   // Partition outputs
   logic [NUM_QUADS-1:0]   quad_op_credit;
@@ -118,10 +120,15 @@ module qlg_top #(
 
   // Register the reset and its gating window beside each column
   // The column copies reach the partitions, gathers and gates, so that the
-  // reset crosses the die in a register stage of its own.
-  always_ff @(posedge core_clk) begin
-    column_reset_n <= {ROW{core_reset_n}};
-    column_reset_window <= {ROW{core_reset_window}};
+  // reset crosses the die in a register stage of its own. The copies are
+  // kept, since synthesis otherwise merges equal registers into one that
+  // drives all three columns.
+  for (genvar column = 0; column < ROW; column++) begin : g_column_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      column_reset_n[column] <= core_reset_n;
+      column_reset_window[column] <= core_reset_window;
+    end
   end
 
   // Take operations and attributes at the north edge
@@ -187,6 +194,8 @@ module qlg_top #(
 
   assign quad_op_valid = {south_op_valid, north_op_valid};
   assign quad_attr_valid = {south_attr_valid, north_attr_valid};
+  assign quad_op_data = {south_op_data, north_op_data};
+  assign quad_attr_data = {south_attr_data, north_attr_data};
 
   // Gather export and LOD beats along the center channel
   qlg_gather #(
@@ -259,10 +268,10 @@ module qlg_top #(
       .core_rst_n   (column_reset_n[q % ROW]),
       .cfg_quad_id  (3'(q)),
       .op_valid     (quad_op_valid[q]),
-      .op_data      ((q < ROW) ? north_op_data : south_op_data),
+      .op_data      (quad_op_data[q]),
       .op_credit    (quad_op_credit[q]),
       .attr_valid   (quad_attr_valid[q]),
-      .attr_data    ((q < ROW) ? north_attr_data : south_attr_data),
+      .attr_data    (quad_attr_data[q]),
       .attr_credit  (quad_attr_credit[q]),
       .exp_valid    (quad_exp_valid[q]),
       .exp_slot     (exp_slot_out),
