@@ -159,18 +159,18 @@ proc clear_annotation {} {
   }
 }
 
-# read the nominal supply of a corner from one of its Liberty files
-proc nominal_voltage {lib} {
+# read a nominal value of a corner from one of its Liberty files
+proc nominal {lib key} {
   set handle [open $lib]
   if {[file extension $lib] eq ".gz"} {
     zlib push gunzip $handle
   }
   set text [read $handle 20000]
   close $handle
-  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> volts]} {
-    stop "no nom_voltage in $lib"
+  if {![regexp "$key\\s*:\\s*(-?\[0-9.\]+)" $text -> value]} {
+    stop "no $key in $lib"
   }
-  return $volts
+  return $value
 }
 
 # write the counts of one annotation as key value lines
@@ -205,6 +205,9 @@ if {$::env(POWER_CLOCKS_BUILT)} {
   set ::clock_tree_built 1
 }
 
+set supply [nominal [lindex $libs 0] nom_voltage]
+progress "corner $corner at $supply V and [nominal [lindex $libs 0] nom_temperature] C"
+
 if {$step eq "power"} {
   # link the top with the partition netlist under each of its instances
   read_verilog $::env(POWER_QUAD_NETLIST)
@@ -237,23 +240,34 @@ if {$step eq "power"} {
       [dict get $counts nets_matched] nets and [dict get $counts ports_matched] ports matched,\
       [dict get $counts pins] pins annotated"
     check_match $counts $scenario
-    report_power -format json > $dir/power.json
+    report_power -digits 6 -format json > $dir/power.json
     progress "$scenario: design power reported"
     set origins [driver_origins]
     write_counts $dir/origins.txt $origins
     progress "$scenario: driver pins by origin of their activity: $origins"
     report_power -digits 3 > $dir/power.txt
-    report_power -instances $quads -format json > $dir/partitions.json
-    report_power -instances $srams -format json > $dir/srams.json
+    report_power -instances $quads -digits 6 -format json > $dir/partitions.json
+    report_power -instances $srams -digits 6 -format json > $dir/srams.json
     progress "$scenario: partition and SRAM power reported"
+
+    # keep the activity that reaches each SRAM's enables
+    set handle [open $dir/sram_enables.tsv w]
+    foreach sram $srams {
+      foreach pin [get_pins -of_objects $sram] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {$pin_name ni {ren_in wen_in}} continue
+        lassign [get_property $pin activity] density duty origin
+        puts $handle [join [list [get_full_name $sram] $pin_name $density $duty $origin] \t]
+      }
+    }
+    close $handle
+    progress "$scenario: SRAM enable activity written"
   }
   exit 0
 }
 
 if {$step eq "ir"} {
   set level $::env(POWER_LEVEL)
-  set supply [nominal_voltage [lindex $libs 0]]
-  progress "supply $supply V"
   read_db $::env(POWER_ODB)
   progress "read $::env(POWER_ODB)"
   if {$level eq "qlg_quad"} {
@@ -272,30 +286,53 @@ if {$step eq "ir"} {
     [dict get $counts nets_matched] nets matched, [dict get $counts pins] pins annotated"
   check_match $counts $level
 
-  # give the macros their fixed power in watts, by instance or by master
-  set block [ord::get_db_block]
-  set names [open $out/${level}_macro_instances.txt w]
+  # give every instance its full-load power times the IR load factor
+  # The macros' power in watts comes from the driver, the rest from sta. The
+  # solver adds set_pdnsim_inst_power to its own sta power of the instance,
+  # so only the difference to the wanted power is set.
+  set scale $::env(POWER_SCALE)
+  set given [dict create]
   set handle [open $::env(POWER_MACROS)]
   while {[gets $handle line] >= 0} {
-    lassign $line kind name watts
-    set count 0
-    foreach inst [$block getInsts] {
-      set inst_name [string map {\\ ""} [$inst getName]]
-      set master [[$inst getMaster] getName]
-      if {($kind eq "master" && $master eq $name) || ($kind eq "instance" && $inst_name eq $name)} {
-        set_pdnsim_inst_power -inst [$inst getName] -power $watts
-        puts $names $inst_name
-        incr count
-      }
-    }
-    if {$count == 0} {
-      stop "no $kind $name in $::env(POWER_ODB)"
-    }
-    progress "$count of $kind $name at [expr {1e3 * $watts}] mW"
+    lassign $line name watts
+    dict set given $name $watts
   }
   close $handle
+  set names [open $out/${level}_macro_instances.txt w]
+  set scene [sta::cmd_scene]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set total 0.0
+  set added 0.0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set sta_inst [sta::find_instance [$inst getName]]
+    if {$sta_inst eq "NULL"} {
+      stop "sta does not know instance $name"
+    }
+    set own [lindex [sta::instance_power $sta_inst $scene] 3]
+    set watts $own
+    if {[dict exists $given $name]} {
+      set watts [dict get $given $name]
+      dict unset given $name
+      set box [$inst getBBox]
+      puts $names "$name [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]\
+        [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]"
+      progress "$name at [format %.3f [expr {1e3 * $watts}]] mW, [format %.3f [expr {1e3 * $own}]] mW by sta"
+    }
+    set extra [expr {$scale * $watts - $own}]
+    if {$extra != 0.0} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $extra
+    }
+    set total [expr {$total + $scale * $watts}]
+    set added [expr {$added + $extra}]
+  }
   close $names
-  report_power -format json > $out/${level}_power.json
+  if {[dict size $given] > 0} {
+    stop "no instance [dict keys $given] in $::env(POWER_ODB)"
+  }
+  progress "[format %.4f [expr {1e3 * $total}]] mW in all, $scale times full load,\
+    [format %.4f [expr {1e3 * $added}]] mW added to sta's own"
 
   # give M8 and M9 a resistance
   # The platform leaves them without one, which stops the analysis (PSM-0021).
