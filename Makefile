@@ -128,7 +128,7 @@ $(QUAD)/final.spef $(QUAD)/final.gds: $(QUAD)/final.odb
 QUAD_CTS_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(QUAD)/views/cts/qlg_quad_$(corner).lib) $(QUAD)/views/cts/qlg_quad.lef
 
 # partition clock tree, routing and final views
-$(QUAD)/cts.digest: $(QUAD)/placed.odb $(QUAD_FLOW) flow/scripts/cts.tcl
+$(QUAD)/cts.digest: $(QUAD)/placed.odb $(QUAD_FLOW) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl
 $(QUAD)/cts.odb: $(QUAD)/cts.digest
 	$(call openroad_stage,qlg_quad,cts)
 
@@ -166,7 +166,7 @@ $(TOP)/placed.odb: $(TOP)/place.digest
 	$(call openroad_stage,qlg_top,place)
 
 # top clock tree, routing and final layout
-$(TOP)/cts.digest: $(TOP)/placed.odb $(QUAD_CTS_VIEWS) $(TOP_FLOW) flow/scripts/cts_top.tcl
+$(TOP)/cts.digest: $(TOP)/placed.odb $(QUAD_CTS_VIEWS) $(TOP_FLOW) flow/scripts/cts_top.tcl flow/scripts/clock_balance.tcl
 $(TOP)/cts.odb: $(TOP)/cts.digest
 	$(call openroad_stage,qlg_top,cts_top)
 
@@ -188,14 +188,13 @@ $(TOP)/final.odb: $(TOP)/final.digest
 
 # sign-off of each level, the partition first
 # Each run empties its own folder, and the top's levels check reads the
-# partition's whole run there.
-signoff-quad: $(QUAD)/final.odb $(QUAD)/views/final/qlg_quad.lef
+# partition's whole run there. The target signoff runs both with the
+# project's own checks.
+signoff-quad: $(QUAD)/final.odb $(QUAD)/final.gds $(QUAD)/views/final/qlg_quad.lef
 	$(SIGNOFF_RUN) signoff/qlg_quad.toml
 
-signoff-top: $(TOP)/final.odb $(QUAD)/views/final/qlg_quad.lef
+signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(QUAD)/views/final/qlg_quad.lef
 	$(SIGNOFF_RUN) signoff/qlg_top.toml
-
-signoff: signoff-quad signoff-top
 
 # checks
 ci-flow: quad-place
@@ -262,3 +261,5 @@ clean:
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/power.mk
+include scripts/signoff.mk
+include scripts/handoff.mk

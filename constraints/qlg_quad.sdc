@@ -56,7 +56,7 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set clock_port [get_ports core_clk]
+set clock_input [get_ports core_clk]
 set data_inputs [get_ports {core_rst_n cfg_quad_id[*] op_valid op_data[*] attr_valid attr_data[*] exp_credit lod_credit}]
 set data_outputs [get_ports {op_credit attr_credit exp_valid exp_slot[*] exp_target[*] exp_mask[*] exp_data[*] lod_valid lod_data[*] stat_busy stat_retired}]
 set test_controls [get_ports {scan_en test_mode}]
@@ -65,7 +65,7 @@ set test_outputs [get_ports {scan_out[*]}]
 # The timing views for the top are written without a driver on the clock
 # port, since write_timing_model counts it into every arc.
 if {$mode ne "view"} {
-  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_port
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_input
 }
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_controls

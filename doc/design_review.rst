@@ -1,7 +1,7 @@
 Castro-QLG design review
 ========================
 
-The plan was reviewed twice against the requirements, once before design work and once more from the requirements and the plan alone. Each row is a fault shown by a failing case, with its fix and the test or run that covers it. Rows DR-1 to DR-11 come from the first review and R2-1 to R2-4 from the second. The bench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
+The plan was reviewed twice against the requirements, once before design work and once more from the requirements and the plan alone. A third review took the requirements, the plan and the change that gives every partition its own copy of the broadcast words, spreads the operation and attribute pins along the north edge, and rebuilds the top's clock tree by column. Each row is a fault shown by a failing case, with its fix and the test or run that covers it. Rows DR-1 to DR-11 come from the first review, R2-1 to R2-4 from the second and R3-1 to R3-7 from the third. The bench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,38 @@ The plan was reviewed twice against the requirements, once before design work an
      - high
      - Each domain holds its internal reset until the other domain has returned an acknowledgement through a synchronizer, and only then releases the crossings.
      - run ``core_reset``: a one-cycle core reset, then FORCE_ON read back and in effect
+   * - R3-1
+     - The top's floorplan stage places the spread north pins in a loop whose variable ``x`` is already an array in the floorplan script, so the stage stops with ``can't set "x": variable is array``.
+     - high
+     - The loop uses a name of its own (``pin_x``).
+     - ``make top-pdn`` in ``bash .ci/run``, and ``make check-floorplan`` (pin sides)
+   * - R3-2
+     - The top's placement asks a macro's box for its center, which an OpenDB box does not provide, so the stage stops before the channel guides are made.
+     - high
+     - The center is taken from the box's lower and upper edges.
+     - ``make top-place``: the log counts the cells kept to the north and south channels (top route 4)
+   * - R3-3
+     - The top's registers and gates hang below their column's tap. Every top sink then comes one tap stage later, and the balancer, which pads every sink net to the latest, moves the whole tree 45 ps later, against an insertion limit of 600 ps that is already missed.
+     - high
+     - Each column's branch for the top's sinks is fed from the center net, as the taps are, and not from the tap.
+     - the top's clock tree stage (target line of the balancer) and flat timing (top route 4)
+   * - R3-4
+     - The skid registers follow the spread pins along the whole north edge, and synthesis gives each skid entry one clock gate. Each entry's tree then spans all three columns and comes later than every other branch, which sets the target for the whole tree.
+     - medium
+     - A top gate whose sinks lie beside more than one column is copied for each further column, and each copy takes its column's sinks.
+     - the top's clock tree stage (15 copies) and the ``clocks`` check of sign-off (top route 4)
+   * - R3-5
+     - The integration notes still place the operation and attribute pins within 30 um of the north edge's center, the plan still shows one broadcast register per row and the dispatch at the channel's center, and the partition's clock script still says that the SRAMs are clocked one stage ahead.
+     - medium
+     - The integration notes, the plan's tables and clock plan, and the clock script's comments are brought up to the new structure, and the LEF is written again.
+     - ``make top-views`` (pin positions in the LEF against the integration notes)
+   * - R3-6
+     - Every copy of the operation word holds the quad mask (bits 91:84) and the reserved field (bits 44:32), which no partition reads, so 126 flops carry no function, against 42 with one register per row.
+     - low
+     - Open. The partition is a black box to the top's synthesis, so the bits are not removed, and the copies keep the word whole.
+     - listed as a weakness; the flop count is in the top's synthesis report
+   * - R3-7
+     - The change moves the mutant draw, adds 896 flops to the scan chains and the two-quad power, and alters the layouts that every figure comes from.
+     - low
+     - Mutants, scan shift, gated flops, the power scenarios and both levels' whole sign-off runs are run again on the new layouts.
+     - the run records of quad route 3 and top route 4, and ``make signoff``

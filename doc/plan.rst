@@ -147,14 +147,14 @@ Top level
      - Place
      - Job
    * - operation input and dispatch
-     - north channel, center
+     - north channel, each bit under its pin
      - 2-entry skid with a registered ``op_ready``. An operation leaves when every partition in its mask has an op-queue credit (8 per partition).
    * - attribute input and dispatch
-     - north channel, center
+     - north channel, each bit under its pin
      - 2-entry skid. A beat leaves for partition ``attr_quad`` when that partition has an attribute credit (4 per partition).
    * - broadcast registers
      - north channel (row N), south channel (row S)
-     - one register stage per row, fed vertically on M7 for row S
+     - one register stage, with a copy of each word for every partition beside its input edge, fed vertically on M7 for row S
    * - export gather
      - center channel
      - one stage per partition column, round robin among upstream and the column's two partitions, flowing east to a 2-entry output skid. Each partition sends on credits into a 2-entry buffer in its column stage. The skid takes ``exp_ready`` straight from its pin.
@@ -210,7 +210,7 @@ The die is a rectangle of about 2:1 with the partitions in two rows of three (ro
    * - Edge
      - Carries
    * - north
-     - operations and attributes, at the center
+     - operations and attributes, spread along the edge with the handshake pins in the middle
    * - east
      - export and LOD, along the edge
    * - west

@@ -45,11 +45,11 @@ set macro_y_grid 2.16
 set macro_halo {1.08 1.08}
 
 # The macros' M4 supply bars end 0.048 um inside their edges, and an M5 strap
-# pair, which covers 0.24 to 0.552 um of each pitch from the core edge, gets
+# pair, which covers 0.24 to 0.744 um of each pitch from the core edge, gets
 # no via where it meets only the end of a bar. The block moves by sites until
 # no bar ends under a strap.
 set bar_inset 0.048
-set strap_span {0.24 0.552}
+set strap_span {0.24 0.744}
 set macro_sites {
   {west north MY}
   {east north R0}
@@ -63,6 +63,10 @@ set pin_corner_avoidance 2.0
 # power grid
 set pdn_pin_layer M6
 set strap_pitch 5.4
+set strap_width 0.216
+# Each bank gets three strap pairs of its own, the middle one over the centre
+# of its bars, so that no point of a bar lies more than 1.5 um from a strap.
+set bank_strap_pitch 2.7
 
 # placement
 set place_density 0.62
@@ -104,6 +108,10 @@ set setup_margin 60.0
 # corners those nets alone overflowed M4 in global routing. Larger leaf
 # clusters halve the count of leaf buffers.
 set clock_tree_options {-apply_ndr none -sink_clustering_size 30}
+# Delay cells pad each sink net of the tree to the latest one.
+set clock_delay_cells {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# The tree is balanced on global routes, not on placement estimates.
+set balance_on_routes 1
 
 # routing
 set routing_adjustment 0.25

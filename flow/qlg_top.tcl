@@ -51,7 +51,6 @@ set macro_sites {
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical {M5 M7}
 set pin_corner_avoidance 9.0
-set north_span 60.0
 
 # power grid
 # Bumps stand on a 50 um grid from 25 um off the south-west corner. M9 and M8
@@ -74,6 +73,10 @@ set bump_landing 20.0
 # placement
 set place_density 0.55
 set placement_options {}
+set placement_channels {
+  north {u_op_dispatch/* u_attr_dispatch/* u_north_broadcast/*}
+  south {u_south_broadcast/*}
+}
 set repair_setup 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
@@ -94,30 +97,28 @@ set clock_tree_options {}
 # The trunk runs from the south-west corner to the center channel and along
 # it to the three column taps, with a buffer every 130 um.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
+set partition_gate_cell ICGx3_ASAP7_75t_SL
+set top_gate_cell ICGx2_ASAP7_75t_SL
 set trunk_spacing 130.0
 set clock_delay_cells {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# The tree is balanced on global routes, not on placement estimates.
+set balance_on_routes 1
 
 # routing
 # With M7 as its top layer the global router counted M7 over the
-# partitions as blocked, and the first route left 46,039 overflows, most of
-# them vertical feeds pushed onto the blocked M3 over the middle partition
-# column. It now sees M8 with no capacity above M7, which frees M7 over the
-# partitions (overflow 4,638 after 5 iterations); detailed routing keeps to
-# M7. A 15% adjustment in place of 25% left 1,610, at the centers of the
-# north and center channels, where the broadcast sources and the middle
-# column's gather stage sit.
+# partitions as blocked and pushed the feeds across the partitions onto
+# the blocked M3 and M4. It now sees M8 with no capacity above M7, which
+# frees M7 over the partitions, and detailed routing keeps to M7. With the
+# dispatch and broadcast copies spread along their channels, a 15%
+# adjustment left 136 overflows in the center channel, where the export
+# gather's links cross the middle column, and 8% with 20 iterations left
+# none in under six minutes.
 set grt_capacity_layer M8
-set routing_adjustment 0.15
-# The router's first passes take about 27 minutes each at this level, so
-# it stops after its fifth.
-set route_passes 4
+set routing_adjustment 0.08
+set congestion_iterations 20
+set route_passes 12
+# The routed repair fixes hold, slew and setup on the extracted layout.
+set eco_repair 1
 set eco_hold_margin 5.0
 set eco_slew_margin 10
-# Five iterations take about a minute; more did not end within 25 minutes
-# on the first route.
-set congestion_iterations 5
-# The routed repair is held off at this level while the route still has
-# thousands of violations: the partition's repair of 417 nets took nearly
-# an hour of routing, and the top's hold misses reach about 700 endpoints.
-set eco_repair 0
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

@@ -34,10 +34,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # give each SRAM a buffer beside the nearest register leaf of its clock
 # A leaf is a net driven by a tree buffer that reaches the root through tree
 # buffers alone. The SRAM's buffer takes the input of the leaf buffer's
-# driver, so the SRAM is clocked one tree stage ahead of those registers.
-# The SRAM inputs need about 50 ps of hold, which that stage covers at the
-# cost of hold buffers, and its read data leaves earlier. It is the largest
-# tree buffer, since each SRAM clock pin loads 25 fF.
+# driver, one tree stage above those registers, and the balancing below
+# then pads it to the registers' arrival. It is the largest tree buffer,
+# since each SRAM clock pin loads 25 fF.
 proc tree_leaves {net} {
   set leaves {}
   set has_flop 0
@@ -118,6 +117,32 @@ dict for {name entries} $pins_by_macro {
 
 # legalize the tree and the SRAM buffers
 detailed_placement
+
+# take out the tree builder's delay chains
+# The builder matched the ungated registers to the gated branches with a
+# chain of five buffers, which left them about 45 ps behind the rest. The
+# tree is balanced from measured arrivals instead.
+source flow/scripts/clock_balance.tcl
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match *delaybuf_* [$inst getName]]} {
+    remove_buffer $inst
+    incr removed
+  }
+}
+puts "cts: $removed delay buffers of the tree builder removed"
+
+# balance every sink net to the latest one
+# Gated branches, ungated registers and the SRAM clock pins all end within a
+# delay cell of one arrival.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_net [[$block findBTerm $clock_port] getNet]
+set first_node [lindex [tree_children $clock_net] 0 0]
+measure_delay_cells $first_node $clock_delay_cells
+set target [balance_tree $clock_net 3]
+puts [format "cts: sink nets balanced to %.1f ps" $target]
+puts "cts: [hold_tree $clock_net] tree cells held in place"
 
 # read the constraints again with the tree built
 # The port budgets then count from the mean arrival at the registers.

@@ -13,28 +13,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # M6 at about 19. The trunk will run on M7 at 13, so its estimate is slow.
 set_wire_rc -clock -layer M5
 
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc dbu {um} {
-  return [ord::microns_to_dbu $um]
-}
-
-# add a placed clock buffer
-# The buffer is centered at x y (um), and the net that it drives is returned.
-proc add_buffer {name master input x y} {
-  set block [ord::get_db_block]
-  set cell [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $cell clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {[dbu $x] - [$cell getWidth] / 2}] [expr {[dbu $y] - [$cell getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
+source flow/scripts/clock_balance.tcl
 
 # find the partitions and their gates
 set partitions {}
@@ -139,9 +118,12 @@ puts "cts: [llength $taps] taps of $stages buffers each"
 
 # place the gates at their pins
 # Each gate stands just outside the halo on the side of its partition's
-# clock pin.
+# clock pin. It drives the partition's clock pin and the lockup latches of
+# its chains, which took the RTL's ICGx1 140 ps at the slow corner, so it
+# becomes the stronger gate that the settings name.
 lassign $macro_halo halo_x halo_y
 foreach partition $partitions pin $partition_pins gate $partition_gates {
+  $gate swapMaster [[ord::get_db] findMaster $partition_gate_cell]
   lassign [$pin getAvgXY] found x y
   set box [$partition getBBox]
   set master [$gate getMaster]
@@ -160,18 +142,106 @@ foreach partition $partitions pin $partition_pins gate $partition_gates {
   puts [format "cts: %s beside %s at %.2f %.2f um" [$gate getName] [$partition getName] [um $gate_x] [um $gate_y]]
 }
 
-# hang the top's sinks on a branch
-# The gates and the free registers get separate roots, so that each tree is
-# built for one kind of sink.
-set top_net [add_buffer top $trunk_buffer $center_net $center_x $channel_y]
-set register_net [add_buffer top_registers $trunk_buffer $top_net $center_x $channel_y]
-set gate_net [add_buffer top_gates $trunk_buffer $top_net $center_x $channel_y]
+# hang the top's sinks on their column's branch
+# Each register and gate of the top joins a branch beside the nearest
+# column, fed from the center like the taps, with one net for registers
+# and one for gates, so that no gated branch runs along the channel from
+# the center. Hung below the tap instead, every sink came one tap stage
+# later, and the balancer moved the whole tree 45 ps later with it.
+set register_nets {}
+set gate_nets {}
+set top_nets {}
+foreach column_x $column_xs tap $taps {
+  set column [lsearch $column_xs $column_x]
+  set net [add_buffer top_$column $trunk_buffer $center_net $column_x $channel_y]
+  lappend top_nets $net
+  lappend register_nets [add_buffer top_registers_$column $trunk_buffer $net $column_x $channel_y]
+  lappend gate_nets [add_buffer top_gates_$column $trunk_buffer $net $column_x $channel_y]
+}
+proc nearest_column {pin} {
+  global column_xs
+  lassign [$pin getAvgXY] found x y
+  set best 0
+  foreach column_x $column_xs {
+    if {abs([um $x] - $column_x) < abs([um $x] - [lindex $column_xs $best])} {
+      set best [lsearch $column_xs $column_x]
+    }
+  }
+  return $best
+}
+
+# split the top's gates by column
+# A gate whose sinks lie beside more than one column gets a copy for each
+# further column, which takes that column's sinks. The operation and
+# attribute skids follow their pins along the whole north edge, and under
+# one gate each skid entry's tree spanned all three columns and came 70 ps
+# after every other branch, which the balancer then gave to the whole tree.
+set copies {}
+foreach pin $top_gates {
+  set gate [$pin getInst]
+  set output [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach sink [$output getITerms] {
+    if {[$sink isInputSignal]} {
+      dict lappend groups [nearest_column $sink] $sink
+    }
+  }
+  foreach column [lrange [lsort -integer [dict keys $groups]] 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column_$column]
+    set net [odb::dbNet_create $block [$output getName]_column_$column]
+    $net setSigType CLOCK
+    foreach name {ENA SE} {
+      set input [[$gate findITerm $name] getNet]
+      if {$input ne "NULL"} {
+        [$copy findITerm $name] connect $input
+      }
+    }
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [dict get $groups $column]
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $sink disconnect
+      $sink connect $net
+    }
+    $copy setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+    $copy setPlacementStatus PLACED
+    lappend copies [$copy findITerm CLK]
+  }
+}
+set top_gates [concat $top_gates $copies]
+puts "cts: [llength $copies] copies of the top's gates for their further columns"
+
+# strengthen the top's gates
+# The trees behind the dispatch and broadcast gates in the north channel
+# came latest of all, so every other sink net was padded to them.
+foreach pin $top_gates {
+  [$pin getInst] swapMaster [[ord::get_db] findMaster $top_gate_cell]
+}
+
 foreach pin $free_sinks {
-  $pin connect $register_net
+  $pin connect [lindex $register_nets [nearest_column $pin]]
 }
 foreach pin $top_gates {
-  $pin connect $gate_net
+  $pin connect [lindex $gate_nets [nearest_column $pin]]
 }
+
+# legalize the trunk, the taps and the gates, then hold them in place
+# The tree's buffers and the delay cells gather at the same points later,
+# and legalizing them all at once pushed a partition's gate 84 um into the
+# far channel, which put 170 ps of wire behind it.
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(trunk|tap|top)_} [$inst getName]] || $inst in $partition_gates} {
+    $inst setPlacementStatus LOCKED
+    incr held
+  }
+}
+puts "cts: $held trunk buffers and gates held in place"
 
 # list the nets to build
 # The tree builder rebuffers every net of a listed clock, trunk included, so
@@ -189,7 +259,10 @@ proc gated_nets {net} {
   }
   return $nets
 }
-set roots [concat $register_net $gate_net [gated_nets $gate_net]]
+set roots [concat $register_nets $gate_nets]
+foreach net $gate_nets {
+  lappend roots {*}[gated_nets $net]
+}
 foreach pin $partition_pins {
   lappend roots [$pin getNet]
 }
@@ -209,58 +282,6 @@ puts "cts: trees for [llength $root_names] nets"
 suppress_message CTS 179
 clock_tree_synthesis -clk_nets [join $root_names] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
-
-# sort a tree net's pins
-# Buffers and gates lead further down. Registers and the partitions' clock
-# pins are the sinks to balance, lockup latches take whatever their net
-# gets, and the tree builder's load cells, whose outputs stay open, are left
-# out.
-proc tree_children {net} {
-  set nodes {}
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
-      if {[[$inst getFirstOutput] getNet] ne "NULL"} {
-        lappend nodes $pin
-      }
-    } elseif {![string match DLL* $master]} {
-      lappend sinks $pin
-    }
-  }
-  return [list $nodes $sinks]
-}
-
-# list a subtree's nets
-# Each net comes with its driver's input pin, and parents come ahead of
-# their children.
-proc tree_nets {pin net} {
-  set nets [list [list $pin $net]]
-  foreach node [lindex [tree_children $net] 0] {
-    lappend nets {*}[tree_nets $node [[[$node getInst] getFirstOutput] getNet]]
-  }
-  return $nets
-}
-
-# read the arrivals at some pins
-# Late arrivals come from the slow corner and early ones from the fast
-# corner, in ps.
-proc arrivals {pins} {
-  set late {}
-  set early {}
-  foreach pin $pins {
-    set sta_pin [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-    lappend late [get_property $sta_pin arrival_max_rise]
-    lappend early [get_property $sta_pin arrival_min_rise]
-  }
-  return [list $late $early]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 # time the trees
 set_propagated_clock [all_clocks]
@@ -293,147 +314,28 @@ dict for {corner pair} $insertions {
 }
 set insertion [expr {[tcl::mathop::+ {*}[dict get $insertions slow]] / 2}]
 
-# add delay ahead of a pin
-proc add_delay {pin cells} {
-  if {[llength $cells] == 0} {
-    return
-  }
-  lassign [$pin getAvgXY] found x y
-  set net [$pin getNet]
-  $pin disconnect
-  foreach cell $cells {
-    set net [add_buffer delay_[incr ::delay_count] $cell $net [um $x] [um $y]]
-  }
-  $pin connect $net
-}
-set delay_count 0
-
-# remove delay ahead of a pin
-proc remove_delay {pin} {
-  set driver [[$pin getNet] getFirstOutput]
-  while {[string match clkbuf_delay_* [[$driver getInst] getName]]} {
-    set net [$pin getNet]
-    set input [[[$driver getInst] findITerm A] getNet]
-    $pin disconnect
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    $pin connect $input
-    set driver [$input getFirstOutput]
-  }
-}
-
-# measure the delay cells
-# Each is measured in a chain of three ahead of the top's branch, which is
-# then taken off again.
-set branch_pin [[$block findInst clkbuf_top] findITerm A]
-set before [lindex [arrivals [list $branch_pin]] 0 0]
-set cell_delays {}
-foreach cell $clock_delay_cells {
-  add_delay $branch_pin [lrepeat 3 $cell]
-  estimate_parasitics -placement
-  dict set cell_delays $cell [expr {([lindex [arrivals [list $branch_pin]] 0 0] - $before) / 3}]
-  remove_delay $branch_pin
-  puts [format "cts: %s adds %.1f ps" $cell [dict get $cell_delays $cell]]
-}
-lassign $clock_delay_cells coarse_cell fine_cell
-set coarse_delay [dict get $cell_delays $coarse_cell]
-set fine_delay [dict get $cell_delays $fine_cell]
-
-# choose cells for a delay
-proc delay_cells {delay} {
-  global coarse_cell fine_cell coarse_delay fine_delay
-  if {$delay <= 0} {
-    return {}
-  }
-  set coarse [expr {int($delay / $coarse_delay)}]
-  set fine [expr {int(round(($delay - $coarse * $coarse_delay) / $fine_delay))}]
-  return [concat [lrepeat $coarse $coarse_cell] [lrepeat $fine $fine_cell]]
-}
-
-# find each sink net's mean arrival
-# A partition's registers lie the mean insertion behind its clock pin.
-proc leaf_arrivals {nets} {
-  global partition_master insertion
-  set leaves {}
-  foreach entry $nets {
-    lassign $entry pin net
-    set sinks [lindex [tree_children $net] 1]
-    if {[llength $sinks] == 0} continue
-    set late {}
-    foreach sink $sinks arrival [lindex [arrivals $sinks] 0] {
-      if {[[[$sink getInst] getMaster] getName] eq $partition_master} {
-        set arrival [expr {$arrival + $insertion}]
-      }
-      lappend late $arrival
-    }
-    dict set leaves $net [mean $late]
-  }
-  return $leaves
-}
-
 # delay every sink net to the latest one
-# Each round measures the tree and then gives each net, from the root down,
-# as much delay as its earliest subtree can take beyond what the nets above
-# it already took. The first round sets the target, and the later ones make
-# up for the delay that legalizing and the cells' own loads changed.
-for {set round 0} {$round < 3} {incr round} {
-  detailed_placement
-  estimate_parasitics -placement
-  set nets [tree_nets "" $center_net]
-  set leaves [leaf_arrivals $nets]
-  if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $leaves]]
-    puts [format "cts: %d sink nets from %.1f to %.1f ps" [dict size $leaves] \
-      [tcl::mathfunc::min {*}[dict values $leaves]] $target]
-  }
+set branch_pin [[$block findInst clkbuf_top_0] findITerm A]
+measure_delay_cells $branch_pin $clock_delay_cells
+set target [balance_tree $center_net 3]
+puts [format "cts: sink nets balanced to %.1f ps" $target]
+puts "cts: [hold_tree $center_net] tree cells held in place"
 
-  # find each subtree's slack
-  set slack {}
-  foreach entry [lreverse $nets] {
-    lassign $entry pin net
-    set least 1e9
-    if {[dict exists $leaves $net]} {
-      set least [expr {$target - [dict get $leaves $net]}]
-    }
-    foreach node [lindex [tree_children $net] 0] {
-      set least [expr {min($least, [dict get $slack [[[$node getInst] getFirstOutput] getNet]])}]
-    }
-    dict set slack $net $least
+# keep the trunk apart from signal wires
+# The trunk and the column branches take twice the spacing. On the last
+# route they ran through the crowded channels, and routing added about
+# 80 ps to the tree. M6 and M7 allow no width between 0.032 and 0.16 um,
+# so the rule keeps the width.
+create_ndr -name clock_trunk -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
+  -width {M4:0.024 M5:0.024 M6:0.032 M7:0.032}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(trunk|tap|top)_} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
   }
-
-  # delay the nets from the root down
-  # Sinks that share a net with deeper buffers get the rest of their own
-  # slack one by one.
-  set given [dict create $center_net 0.0]
-  set added 0
-  foreach entry $nets {
-    lassign $entry pin net
-    lassign [tree_children $net] children sinks
-    set above [dict get $given $net]
-    set delay 0.0
-    if {$pin ne "" && [dict get $slack $net] < 1e9} {
-      set cells [delay_cells [expr {[dict get $slack $net] - $above}]]
-      add_delay $pin $cells
-      incr added [llength $cells]
-      foreach cell $cells {
-        set delay [expr {$delay + [dict get $cell_delays $cell]}]
-      }
-    }
-    if {[llength $children] > 0 && [dict exists $leaves $net]} {
-      set cells [delay_cells [expr {$target - [dict get $leaves $net] - $above - $delay}]]
-      foreach sink $sinks {
-        add_delay $sink $cells
-        incr added [llength $cells]
-      }
-    }
-    foreach node $children {
-      dict set given [[[$node getInst] getFirstOutput] getNet] [expr {$above + $delay}]
-    }
-  }
-  puts "cts: round $round added $added delay cells"
-  if {$added == 0} break
 }
-detailed_placement
+puts "cts: $trunk_nets trunk nets on the double-spaced rule"
 
 # read the constraints again with the tree built
 # The port budgets then count from the mean arrival at the registers.
@@ -456,17 +358,20 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# report insertion and skew
+# report insertion and skew on the same estimate as the balancing
 # A partition's registers lie between its clock pin's arrival plus its
 # earliest insertion and the pin's arrival plus its latest.
+estimate_tree
 proc range {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   return [format "%.1f to %.1f ps, skew %.1f ps" $low $high [expr {$high - $low}]]
 }
 set top_sinks {}
-foreach entry [tree_nets "" $top_net] {
-  lappend top_sinks {*}[lindex [tree_children [lindex $entry 1]] 1]
+foreach top_net $top_nets {
+  foreach entry [tree_nets "" $top_net] {
+    lappend top_sinks {*}[lindex [tree_children [lindex $entry 1]] 1]
+  }
 }
 foreach corner $corners pins [arrivals $partition_pins] registers [arrivals $top_sinks] {
   lassign [dict get $insertions $corner] insertion_min insertion_max

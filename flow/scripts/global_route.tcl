@@ -8,13 +8,14 @@ load_constraints
 source $platform_dir/setRC.tcl
 set_global_routing_layers
 
-# route the clock nets without the double-spaced rule
+# route the clock nets without the tree builder's double-spaced rule
 # With the rule on its tree nets the top's route kept restarting to drop it
 # net by net, and at the partition's bank corners those nets alone
-# overflowed M4.
+# overflowed M4. The top's trunk keeps its own rule.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
     incr cleared
   }

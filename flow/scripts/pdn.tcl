@@ -15,15 +15,25 @@ if {$level_kind eq "partition"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {[lindex $strap_span 0] + $strap_width / 2}]
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # banks: their M4 supply bars meet the M5 straps
-  define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo [concat $macro_halo $macro_halo]
+  # banks: their own M5 straps on the M4 supply bars, the middle pair centred
+  # pdngen cuts the core's M5 straps out of each bank and its halo, so these
+  # straps alone feed the bars, and no strap can end up on a bar end. The
+  # halo is left out above and below, because the north and south banks abut
+  # and each one's halo cut the other's straps off its nearest three bars.
+  set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]]
+  set bank_offset [expr {$bank_width / 2 - 0.036 - $strap_width / 2 - $bank_strap_pitch}]
+  set bank_halo [list [lindex $macro_halo 0] 0 [lindex $macro_halo 0] 0]
+  define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo $bank_halo
+  add_pdn_stripe -grid banks -layer M5 -width $strap_width -spacing 0.072 -pitch $bank_strap_pitch -offset $bank_offset
   add_pdn_connect -grid banks -layers {M4 M5}
+  add_pdn_connect -grid banks -layers {M5 M6}
 } else {
   # M1 rails in the channels, M7 straps over everything, M8 and M9 mesh
   define_pdn_grid -name core -voltage_domains CORE

@@ -34,10 +34,31 @@ if {$level_kind eq "partition"} {
   place_pin -pin_name core_rst_n -layer [lindex $pin_layer_vertical 0] \
     -location [list [expr {$clock_x + 1.2}] 0] -pin_size {0.024 0.240} -force_to_die_boundary
 
-  # operations and attributes at the centre of the north edge
-  set middle [expr {$die_width / 2}]
-  set_io_pin_constraint -pin_names [ports_matching {op_* attr_*}] \
-    -region top:[expr {$middle - $north_span / 2}]-[expr {$middle + $north_span / 2}]
+  # operations and attributes along the whole north edge
+  # The bits of the two words alternate along the edge, with the handshake
+  # pins in the middle. The dispatch skids then spread over the north
+  # channel, and each bit meets the six partitions' copies of the broadcast
+  # register without crowding the channel's center, where 3,600 cells of a
+  # 60 um pin span left 8,069 routing violations.
+  set data_pins {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    if {$bit < 96} {
+      lappend data_pins "op_data\[$bit\]"
+    }
+    lappend data_pins "attr_data\[$bit\]"
+  }
+  set half [expr {[llength $data_pins] / 2}]
+  set north_pins [concat [lrange $data_pins 0 [expr {$half - 1}]] \
+    {op_valid op_ready attr_valid attr_ready attr_quad[0] attr_quad[1] attr_quad[2]} \
+    [lrange $data_pins $half end]]
+  set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+  set north_first [expr {$side_strip + $pin_corner_avoidance}]
+  set north_step [expr {($die_width - 2 * $north_first) / ([llength $north_pins] - 1)}]
+  foreach name $north_pins {
+    set pin_x [track_x [expr {$north_first + [lsearch -exact $north_pins $name] * $north_step}]]
+    place_pin -pin_name $name -layer [lindex $pin_layer_vertical 0] \
+      -location [list $pin_x $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
+  }
 
   # export and LOD along the east edge
   set_io_pin_constraint -pin_names [ports_matching {exp_* lod_*}] -region right:*

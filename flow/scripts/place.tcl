@@ -120,6 +120,50 @@ if {$level_kind eq "partition"} {
   }
 }
 
+# keep the top's dispatch and broadcast copies in their channels
+# Row N takes its words from the north channel and row S, mirrored, from the
+# south one, so each row's copies stay beside the input edges that they
+# drive and the shared words reach row S over the partitions on M7.
+if {$level_kind eq "top"} {
+  set core [$block getCoreArea]
+  set die_middle [expr {[[$block getDieArea] dy] / 2}]
+  set north_bottom [$core yMax]
+  set south_top [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 > $die_middle} {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+      set north_row_top [$box yMax]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax])}]
+      set south_row_bottom [$box yMin]
+    }
+  }
+  set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
+  set channels [dict create \
+    north [list [$core xMin] [expr {$north_row_top + $halo_y}] [$core xMax] [$core yMax]] \
+    south [list [$core xMin] [$core yMin] [$core xMax] [expr {$south_row_bottom - $halo_y}]]]
+  foreach {channel patterns} $placement_channels {
+    set region [odb::dbRegion_create $block $channel]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[dict get $channels $channel]
+    set group [odb::dbGroup_create $region $channel]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr count
+          break
+        }
+      }
+    }
+    puts "place: $count cells kept to the $channel channel"
+  }
+}
+
 # place cells with the pins still free
 global_placement -skip_io -density $place_density
 
