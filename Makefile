@@ -112,7 +112,7 @@ define view_command
 endef
 
 define view_rules
-$(BUILD)/$(4)/views/$(1)/$(2).digest: $(BUILD)/$(4)/$(1).odb $(3) $(5) flow/scripts/abstract.tcl
+$(BUILD)/$(4)/views/$(1)/$(2).digest: $(BUILD)/$(4)/$(1).odb $(3) $(5) flow/scripts/abstract.tcl flow/scripts/clock_balance.tcl
 $(BUILD)/$(4)/views/$(1)/$(4)_$(2).lib: $(BUILD)/$(4)/views/$(1)/$(2).digest
 	$$(call view_command,$(1),$(2),$(4))
 endef

@@ -1,59 +1,217 @@
 Castro-QLG integration notes
 ============================
 
-You place Castro-QLG as one hard block, ``qlg_top``, in the shader core beside the texture and load-store units. It takes operations and attributes on its north edge, sends export and LOD beats from its east edge, serves AHB-Lite on its west edge and takes the core clock at its south-west corner, next to the texture unit. The block is built with ``NUM_QUADS`` = 6 and needs no parameter at integration.
+You place Castro-QLG as one hard block, ``qlg_top``, in the shader core beside the texture and load-store units. Inside it, six quad partitions (``qlg_quad``) stand in two rows of three. Row N holds quads 0 to 2 upright and row S holds quads 3 to 5 mirrored, and three 12 um channels between and around the rows hold the top's dispatch, broadcast and gather logic. Operations and attributes enter on the north edge, export and LOD beats leave on the east edge, and the AHB-Lite register port and the test ports sit on the west edge. The core clock and reset enter at the south-west corner, next to the texture unit. The block is built with ``NUM_QUADS`` = 6 for 800 MHz at SS (0.63 V, 100 C) and needs no parameter at integration.
 
 Views
 -----
+
+``make handoff`` writes the views of both levels into ``build/handoff/qlg_top/`` and ``build/handoff/qlg_quad/`` (``HANDOFF_DIR`` moves them), each file named after its level. Nothing under ``build/`` is committed. The target reruns whatever stage of the flow is out of date, lists every view with its size, and fails if any of the 24 views is missing or empty. You place the top. The partition's views are needed where you look inside it, in flat timing, LVS and gate-level simulation.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-     - State
-   * - RTL
-     - ``rtl/``, with ``models/fakeregfile_128x64.v`` for simulation
-     - complete
-   * - synthesized netlist
-     - ``make synth`` (``build/qlg_top/synth.v``, ``build/qlg_quad/synth.v``)
-     - built
-   * - placed database
-     - ``make place``
-     - built
-   * - routed netlist, SPEF, GDS
-     - ``make top-final`` (``build/qlg_top/final.v``, ``final.spef``, ``final.gds``, with the partitions' GDS merged)
-     - built from a route that still has violations (see below)
-   * - LEF and Liberty at SS, TT and FF
-     - ``make top-views`` (``build/qlg_top/views/final``), each corner written in a session of its own and without a driver on the clock ports
-     - built from the same route
-   * - SDC
-     - ``constraints/qlg_top.sdc``, one file for modes ``func`` and ``shift``, selected by ``SIGNOFF_MODE``
-     - complete
-
-The block's route is not clean. Detailed routing stopped with about 10,000 violations, nearly all in the north and center channels around the middle partition column, and the extracted timing misses hold by up to 132 ps, since the routed repair waits for a clean route. Treat every timing figure that you take from these views as an estimate, and the layout as a floorplan, pin and power-grid reference. The grid meets the block's static drop budget in sign-off (1.88% against 2.0%).
+     - Files
+     - Use
+   * - layout
+     - ``<level>.gds``
+     - streamed with the ASAP7 cells. The top's layout contains the partitions'. The register file's cell is empty, since the kit has no layout for it. Replace it with the register file's own layout.
+   * - abstract
+     - ``<level>.lef``
+     - outline, pins and blockages for placement and routing. Every layer that the block uses is blocked over the whole outline.
+   * - timing
+     - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one timing model per corner, each written in a session of its own. Every arc includes the clock tree's insertion, which the view also gives as its minimum and maximum clock tree path. Do not add it again as clock latency.
+   * - netlist
+     - ``<level>.v``
+     - routed netlist for timing and gate-level simulation (with ``models/fakeregfile_128x64.v`` for the SRAMs). Fill and tap cells are left out.
+   * - netlist with supplies
+     - ``<level>_pg.v``
+     - the same with VDD and VSS connections, for LVS and power analysis. The top's supplies become ports here.
+   * - parasitics
+     - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the final stage's extraction. The kit's rules hold a single RC corner, so the three files are identical. The top's SPEF stops at the partitions' pins, and each partition instance takes the partition's SPEF.
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the level's constraints for each mode, written out with the clock tree as built
 
 Outline and pins
 ----------------
 
-The die is 399.36 x 199.62 um, and each of the six partitions inside it is 123.12 x 81.81 um. Pins sit on M4 to M7 and nothing of the block's own signals routes above M7. Operations and attributes enter within 30 um either side of the north edge's center. Export and LOD pins spread along the east edge and the AHB-Lite, fabric clock, fabric reset and test pins along the west edge. ``core_clk`` and ``core_rst_n`` sit at the south-west corner, within 6 um of it.
+The die is 399.36 x 199.62 um, and each partition inside it is 123.12 x 81.81 um. Pins sit on M4 to M7 (M5 and M7 on the north and south edges, M4 and M6 on the east and west edges), and none of the block's signals routes above M7. M8 and M9 carry the power mesh over the whole outline and leave no room for chip routes across the block.
+
+The operation and attribute pins spread along the whole north edge, from 18 um off the west end (the 9 um side strip and 9 um of corner clearance) to 18 um off the east end. There are 231 of them at a pitch of 1.58 um, each on the nearest M5 track. The bits of ``op_data`` and ``attr_data`` alternate, with the handshake pins in the middle, and each bit lies above its dispatch register in the north channel.
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - x (um)
+     - Pins
+   * - 18.0 to 193.4
+     - ``op_data[0]``, ``attr_data[0]``, ``op_data[1]``, ``attr_data[1]``, and so on to ``op_data[55]``, ``attr_data[55]``
+   * - 194.9 to 204.4
+     - ``op_valid``, ``op_ready``, ``attr_valid``, ``attr_ready``, ``attr_quad[0]``, ``attr_quad[1]``, ``attr_quad[2]``
+   * - 206.0 to 330.8
+     - ``op_data[56]``, ``attr_data[56]``, and so on to ``op_data[95]``, ``attr_data[95]``
+   * - 332.4 to 381.4
+     - ``attr_data[96]`` to ``attr_data[127]``
+
+Export and LOD pins spread along the east edge, and the AHB-Lite, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` pins along the west edge. A 9 um strip at each end of the die carries them to the center channel. ``core_clk`` sits on the south edge 4.5 um from the south-west corner, with ``core_rst_n`` 1.2 um east of it.
+
+Port budgets
+------------
+
+Each budget is an input or output delay, the share of the period that the block leaves to the outside, counted from the mean arrival of the block's own clock at its port registers. An input may reach its pin up to its budget after that edge, and an output is valid at its pin by the period less its budget. Every minimum delay is 0. The constraints assume a BUFx2 driver on each input and 5 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Registers at the port
+   * - ``op_valid``, ``op_data`` in, ``op_ready`` out
+     - core
+     - 500 ps
+     - ``u_op_dispatch.entry_data``, ``entry_valid``, ``write_pointer`` and ``op_ready``
+   * - ``attr_valid``, ``attr_quad``, ``attr_data`` in, ``attr_ready`` out
+     - core
+     - 550 ps
+     - ``u_attr_dispatch.entry_data``, ``entry_quad``, ``entry_valid``, ``write_pointer`` and ``attr_ready``
+   * - ``exp_valid``, ``exp_quad``, ``exp_slot``, ``exp_target``, ``exp_mask``, ``exp_data`` out, ``exp_ready`` in
+     - core
+     - 600 ps
+     - ``u_export_gather.u_output_skid.out_valid`` and ``out_data``. ``exp_ready`` reaches the skid's ``out_valid``, ``spare_valid``, ``in_ready`` and the load enables of ``out_data`` and ``spare_data``.
+   * - ``lod_valid``, ``lod_data`` out, ``lod_ready`` in
+     - core
+     - 625 ps
+     - ``u_lod_gather.u_output_skid``, the same registers. ``lod_data[63:30]`` is tied to 0.
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready`` in
+     - fabric
+     - 1,000 ps
+     - ``u_ahb_slave.state``, ``access_command``, ``access_data``, ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` out
+     - fabric
+     - 1,000 ps
+     - ``u_ahb_slave.ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``
+   * - ``core_rst_n``, ``fab_rst_n`` in
+     - own domain
+     - at most 1,250 ps, no hold check
+     - ``u_reset_control.u_core_pin_sync.first`` and ``u_reset_control.u_fab_pin_sync.first``
+   * - ``scan_en``, ``test_mode`` in
+     -
+     - 0 ps
+     - every scan flop and clock gate, and for ``test_mode`` the reset bypass
+   * - ``scan_in``, ``scan_out[14:0]``
+     - core
+     - half the period
+     - the first register of the chain's stripe of the top, and the last register of its last partition chain
+   * - ``scan_out[15]``
+     - fabric
+     - half the period
+     - the last ``fab_clk`` register of chain 15
+
+In mode ``shift`` the functional ports keep these budgets in ps, and the scan data pins get 5 ns of the 10 ns period. Inside the block, each partition pin leaves 60% of the period (750 ps) to the top, because the top's side of every boundary path crosses a channel.
+
+Clocks
+------
+
+Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume a BUFx8 driving each clock pin. The two clocks are asynchronous. Every crossing inside the block is a handshake through two-flop synchronizers. The handed-off constraints bound each crossing to one core period and check no hold across it, and the two clocks must not otherwise be timed together. The constraints carry 35 ps of setup and 8 ps of hold uncertainty.
+
+``core_clk`` runs north on M7 from its pin to the center channel and then east to one tap for each partition column. Each tap drives the clock gates of its column's two partitions, which stand beside the partitions' clock pins, and the top's own registers hang on branches that are balanced to the partitions' insertion. The specification budgets 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against a limit of 600 ps, with at most 100 ps of skew across every ``core_clk`` register of both levels (*Castro-QLG specification*, section "Clock plan"). ``fab_clk`` reaches only the AHB slave and its side of the crossings.
+
+Because the port budgets count from the mean arrival at the port registers, a neighbour that launches into the block or captures from it must balance its own clock to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
+
+FIGURE: core_clk mean arrival at the top's port registers (operation, attribute, export and LOD) at SS and FF, flat timing
+
+FIGURE: fab_clk mean arrival at the AHB port registers at SS and FF, flat timing
+
+FIGURE: port register spread around the mean arrival (port skew) at SS, TT and FF, sign-off of the top
+
+FIGURE: core_clk arrival at the six partitions' clock pins, earliest and latest, at SS and FF, flat timing
+
+FIGURE: partition insertion from its clock pin to its registers and SRAM clock pins, earliest and latest, at SS and FF, partition timing views
+
+FIGURE: core_clk insertion to the latest register of both levels at SS, flat timing
+
+FIGURE: core_clk skew over both levels at SS and FF, flat timing
 
 Power
 -----
 
-M8 and M9 carry power over the whole outline, in 2.0 um VDD and VSS straps, a pair every 5 um. The top's M7 straps stand in pairs every 5.4 um. Bumps belong on a 50 um grid starting 25 um from the south-west corner, alternating VDD and VSS as a checkerboard, each with a landing of about 20 um on its own rail's M9. The block's IR budget assumes exactly that bump map. The partitions' grids end on M6 and the top joins them through M7.
+The top has no supply pins. Its M9 and M8 straps, 2.0 um wide in VDD and VSS pairs every 5 um, cover the whole outline, with M9 running north to south. Below them, M7 straps in pairs every 5.4 um join the partitions' grids, which end on M6. Place the bumps on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each with a landing of about 20 um on the M9 straps of its own rail (four straps). That gives 32 bumps, mapped below by y (rows) and x (columns) in um from that corner.
 
-Clocks and timing
------------------
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+y \\ x     25   75   125  175  225  275  325  375
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+175        VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD
+125        VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
+75         VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD
+25         VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
+=========  ===  ===  ===  ===  ===  ===  ===  ===
 
-Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The two are asynchronous, and every crossing inside is a synchronized handshake, so you must not time them together. The port budgets in *Castro-QLG interface* are input and output delays counted from the mean arrival of the block's clock at its port registers. The core clock's insertion delay inside the block is planned at 600 ps at most, so that the texture and load-store neighbours can balance with it. The clock tree stage estimates 654 ps at SS to the latest register, over that limit, with 88 ps of skew across both levels.
+The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. Any other bump map must be analyzed again, because the IR figures hold for this one only.
 
-Resets and test
----------------
+FIGURE: full-load power of both levels at SS, power scenarios on the routed netlists
 
-Both resets are asynchronous and active low, and each needs only one edge of its own clock. The reset table in *Castro-QLG interface* says what each port does while either domain is in reset. Hold ``ahb_hready`` low with ``ahb_hreadyout`` during a fabric reset, as an AHB-Lite interconnect does. For scan, hold ``test_mode`` and ``scan_en`` high and shift both clocks in phase at 10 ns. There are 16 chains between ``scan_in`` and ``scan_out``, and the data inverts at every flop because ASAP7's scan flop has only an inverted output.
+FIGURE: idle power at SS and its share of full load (limit 15%), power scenarios
+
+FIGURE: two-quad power at SS and its share of full load (limit 40%), power scenarios
+
+FIGURE: partition static IR drop on VDD and VSS at TT, sign-off (limit 0.4%)
+
+FIGURE: top static IR drop on VDD and VSS at TT, sign-off (limit 2.0%)
+
+FIGURE: static IR drop at the partitions at full load, VDD and VSS at SS, power scenarios
+
+Reset sequence
+--------------
+
+Each domain has its own reset pin, ``core_rst_n`` for ``core_clk`` and ``fab_rst_n`` for ``fab_clk``, asynchronous and active low. A pin passes two flops of its own domain, and the domain then holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer. A reset of either domain therefore resets both ends of every crossing, and both clocks must run for either reset to end.
+
+At power-up, start both clocks, pull both pins low for at least one rising edge of each pin's own clock, and release them in any order. ``op_ready`` and ``attr_ready`` rise when the core's internal reset has ended, and the block then accepts operations and attributes. Every partition's clock runs through the core reset and the 16 cycles after it. The register contents are unknown until written, and every helper mask is 0. Hold ``ahb_hready`` low while ``ahb_hreadyout`` is low, as an AHB-Lite interconnect does, so that the first address phase waits for the fabric reset to end.
+
+Either domain can be reset alone at any time. Its ports go idle at most five of its own clock edges after its pin falls.
+
+* A core reset drops the operations, beats and results in flight. While it lasts, FORCE_ON and HOLDOFF writes and STATUS and RETIRED reads end with ERROR. Afterwards the fabric side sends FORCE_ON and HOLDOFF to the core again before it serves a new core-side access.
+* A fabric reset leaves the core's traffic running. ``ahb_hreadyout`` stays low until it ends, and the core keeps its FORCE_ON and HOLDOFF values while the fabric copies read 0. Write both registers again if software reads them back.
+
+The outcome at every port is in the reset table of *Castro-QLG interface*, section "Resets".
 
 Interpolator rule
 -----------------
 
-The interpolator must send every attribute beat of one ATTR operation before any beat of a later one. A block that breaks the rule can stop both input ports. This is the one rule at the ports that the block can't protect itself against.
+The interpolator must send every attribute beat of one ATTR operation before any beat of a later one. Beats of one operation may come in any quad order, and before or after the operation itself. If the rule is broken, a partition's four-entry attribute FIFO can fill while other partitions wait behind it for operation credits, and both input ports stop. This is the one rule at the ports that the block can't protect itself against (*Castro-QLG interface*, section "Attribute beats").
+
+Scan and test
+-------------
+
+For scan shift, hold ``test_mode`` and ``scan_en`` high and run both clocks in phase at 10 ns (mode ``shift``). ``test_mode`` bypasses the reset synchronizers and the reset handshake, so each reset pin acts directly on its own domain, and it opens every clock gate. The reset sequence above holds only with ``test_mode`` low.
+
+The top has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Each chain first takes a stripe of the top's ``core_clk`` registers, cut west to east, and then runs through three partition chains, one in each column. The partitions are taken in order from the end of the die nearer the stripe's last register, and the netlist gives the order of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition chains
+   * - even k, 0 to 14
+     - chain k/2 of quads 0, 1 and 2 (row N)
+   * - odd k, 1 to 13
+     - chain (k - 1)/2 of quads 3, 4 and 5 (row S)
+   * - 15
+     - chain 7 of quads 3, 4 and 5, then every ``fab_clk`` register
+
+That covers all 48 partition chains, 8 in each partition. A lockup latch (DLLx1, ``scan_lockup_*``) on the launching clock stands ahead of every partition chain's input and ahead of the ``fab_clk`` registers of chain 15, 49 latches in all. The last partition chain drives ``scan_out[k]`` directly. No chain ends on a synchronizer's first stage, because each synchronizer's stages stay together.
+
+Every flop inverts the shifted data, because ASAP7's scan flop (SDFH) has only an inverted output. The latches do not invert. What leaves a chain is its input inverted once for every flop in the chain. Generate patterns and simulate shift on the hand-off netlist, because the chains are stitched after placement and the RTL ties ``scan_out`` low.
+
+FIGURE: flops in each of the 16 top chains, new layouts
+
+Open items
+----------
+
+These items stand open at hand-off, each with the figure that sign-off or the project's own checks measured. Until an item is closed, treat any figure that it names as an estimate and the views that it touches as preliminary.
+
+FIGURE: open items from signoff/pending

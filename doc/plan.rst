@@ -227,7 +227,11 @@ The bank block leaves 79.65 - 67.2 - 2 x 1.08 = 10.3 um of height for the north 
 Clock plan
 ----------
 
-``core_clk`` enters at the south-west corner, runs north on M7 to the center channel and then east as a balanced tree with one tap for each of the three partition columns. Each tap drives the gates of its column's two partitions, and each gate sits beside its partition's clock pin. The top's own registers hang on a branch delayed to match the partitions' internal insertion. The insertion delay is budgeted as 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against the specification's 600 ps. Skew is held within 100 ps across every ``core_clk`` register of both levels. Fine clock gates inside each partition gate every pipeline stage on its valid, so that at least 92% of all flops sit behind a gate. ``fab_clk`` reaches only the AHB slave and its side of the crossings.
+``core_clk`` enters at the south-west corner, runs north to the center channel and east to its middle, 294 um in all with four BUFx16f buffers 130 um apart, and there branches to one tap for each of the three partition columns, 130 um away at most. The trunk and branches keep twice the normal spacing from signal wires. Each tap drives the gates of its column's two partitions, and each gate sits beside its partition's clock pin. These gates are ICGx3 SLVT cells, since the RTL's ICGx1 took 140 ps at SS to drive a partition's clock pin and its chains' lockup latches. The top's own registers and gates hang on a branch beside the nearest column, fed from the middle of the trunk as the taps are, and a gate whose registers lie beside several columns is copied for each of them, so that no gated branch runs along a channel.
+
+A tree builder leaves gated and ungated branches at their own depths, 205 to 275 ps in a partition. Both levels are therefore balanced after the tree is built. Every sink net, a partition's clock pin included, is padded with delay cells (HB4xp67 for about 60 ps and BUFx2 for about 20 ps) up to the latest one, and the tree's cells are then held in place, so that hold repair can't move them. The arrivals are read on a global route of the whole design, because placement estimates put the padded branches 100 ps apart once routed.
+
+The insertion delay is budgeted as 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against the specification's 600 ps. At SS the trunk reaches its middle in 132 ps and the taps in 170 ps, a partition's gate and its two buffers add about 100 ps, and the top's dispatch and broadcast branches in the north channel come latest of the top's sinks. Skew is held within 100 ps across every ``core_clk`` register of both levels. Fine clock gates inside each partition gate every pipeline stage on its valid, so that at least 92% of all flops sit behind a gate. ``fab_clk`` reaches only the AHB slave and its side of the crossings.
 
 Power grid and IR drop
 ----------------------
@@ -235,6 +239,8 @@ Power grid and IR drop
 A partition's grid has M1 rails and straps up to M6, and its supply pins are its M6 straps. The top adds M7 straps over and between the partitions, a VDD and VSS pair every 5.4 um, and an M8 and M9 mesh of 2.0 um straps, a pair every 5 um, fed by bumps. Bumps sit on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each landing about 20 um on its own rail's M9. Static IR drop is checked with each bump feeding the M9 straps of its rail along its whole landing. Sign-off draws each partition's power at the middle of its M6 straps, so the M7 pitch sets how far that current runs on M6.
 
 The specification allows 3% of the supply at 1.25 times full-load power, which is 2.4% at measured full load. The partition's grid gets 0.4% and the top grid 2.0%, because the drops of the two levels add. For IR each SRAM counts 3.0 mW when active and 0.1 mW when disabled.
+
+Each bank has M5 straps of its own, three VDD and VSS pairs 0.216 um wide at a pitch of 2.7 um, with the middle pair over the center of its M4 supply bars, and the core's M5 straps, also 0.216 um wide every 5.4 um, stop at the bank's 1.08 um halo. At a partition's full load of 46 mW each bank draws 8.7 mW (12.4 mA) through its 44 VDD bars. With the earlier two 0.12 um straps a rail over each bank the drop there was 4.9 mV (0.70%): the bars took about 2.1 mV, the M5 straps 1.5 mV, the two-cut vias onto the bars 0.9 mV and the vias from M6 to M5 0.7 mV, while the rails and the stacks below M5 add nothing at a bank. A third strap over the middle of the bars halves the longest run of bar and leaves about a quarter of the bar drop (0.6 mV). The wider straps have 0.56 times the resistance, and three share the current where two did, so the straps take 1.5 x 0.56 x 2/3 = 0.6 mV. The bar vias keep two cuts on 1.5 times as many crossings (0.6 mV), and the vias from M6 have four cuts on 1.5 times as many crossings (0.2 mV). In series that is 2.0 mV (0.28%) at a bank, within the partition's 0.4% (2.8 mV). The grid takes 8.7% of M5 over the whole core and 15.3% over the banks, and leaves M6 as it was.
 
 Scan
 ----

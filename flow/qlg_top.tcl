@@ -76,6 +76,7 @@ set placement_options {}
 set placement_channels {
   north {u_op_dispatch/* u_attr_dispatch/* u_north_broadcast/*}
   south {u_south_broadcast/*}
+  west {u_ahb_slave/* u_control_crossing/* u_reset_control/*}
 }
 set repair_setup 1
 set signal_layers {M2 M7}

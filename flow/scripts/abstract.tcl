@@ -18,12 +18,16 @@ if {$view_stage ne "placed"} {
 }
 load_constraints
 source $platform_dir/setRC.tcl
+# The clock tree stage's views read the tree on a global route, as its
+# balancing did. On placement estimates they put the partition's registers
+# 60 ps earlier than the route, and the top was balanced to that.
 if {$view_stage eq "final"} {
   read_spef $out/final.spef
 } else {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  source flow/scripts/clock_balance.tcl
+  estimate_tree
 }
 
 # write the timing view

@@ -123,7 +123,11 @@ if {$level_kind eq "partition"} {
 # keep the top's dispatch and broadcast copies in their channels
 # Row N takes its words from the north channel and row S, mirrored, from the
 # south one, so each row's copies stay beside the input edges that they
-# drive and the shared words reach row S over the partitions on M7.
+# drive and the shared words reach row S over the partitions on M7. The
+# AHB slave, the crossings and the reset control keep to the center
+# channel's west end, beside their pins: left free, the crossings drifted to
+# the middle column, where the partitions' export pins meet the gather, and
+# global routing overflowed 4,748 times there.
 if {$level_kind eq "top"} {
   set core [$block getCoreArea]
   set die_middle [expr {[[$block getDieArea] dy] / 2}]
@@ -141,9 +145,16 @@ if {$level_kind eq "top"} {
     }
   }
   set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
+  set west_column_end [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      set west_column_end [expr {min($west_column_end, [[$inst getBBox] xMax])}]
+    }
+  }
   set channels [dict create \
     north [list [$core xMin] [expr {$north_row_top + $halo_y}] [$core xMax] [$core yMax]] \
-    south [list [$core xMin] [$core yMin] [$core xMax] [expr {$south_row_bottom - $halo_y}]]]
+    south [list [$core xMin] [$core yMin] [$core xMax] [expr {$south_row_bottom - $halo_y}]] \
+    west [list [$core xMin] [expr {$south_top + $halo_y}] $west_column_end [expr {$north_bottom - $halo_y}]]]
   foreach {channel patterns} $placement_channels {
     set region [odb::dbRegion_create $block $channel]
     $region setRegionType INCLUSIVE
