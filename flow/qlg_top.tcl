@@ -72,7 +72,9 @@ set bump_landing 20.0
 
 # placement
 set place_density 0.55
-set placement_options {}
+# With the west end's guide the second placement, after the pins, diverged
+# (GPL-0307) at the default phi coefficient of 1.05.
+set placement_options {-max_phi_coef 1.03}
 set placement_channels {
   north {u_op_dispatch/* u_attr_dispatch/* u_north_broadcast/*}
   south {u_south_broadcast/*}
