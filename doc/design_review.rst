@@ -1,7 +1,7 @@
 Castro-QLG design review
 ========================
 
-The plan was reviewed twice against the requirements, once before design work and once more from the requirements and the plan alone. A third review took the requirements, the plan and the change that gives every partition its own copy of the broadcast words, spreads the operation and attribute pins along the north edge, and rebuilds the top's clock tree by column. Each row is a fault shown by a failing case, with its fix and the test or run that covers it. Rows DR-1 to DR-11 come from the first review, R2-1 to R2-4 from the second and R3-1 to R3-7 from the third. The bench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
+The plan was reviewed twice against the requirements, once before design work and once more from the requirements and the plan alone. A third review took the requirements, the plan and the change that gives every partition its own copy of the broadcast words, spreads the operation and attribute pins along the north edge, and rebuilds the top's clock tree by column. Each row is a fault shown by a failing case, with its fix and the test or run that covers it. A fourth review took the requirements, the plan and the change that keeps the AHB slave, the crossings and the reset control to the center channel's west end. Rows DR-1 to DR-11 come from the first review, R2-1 to R2-4 from the second, R3-1 to R3-7 from the third and R4-1 to R4-3 from the fourth. The bench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,18 @@ The plan was reviewed twice against the requirements, once before design work an
      - low
      - Mutants, scan shift, gated flops, the power scenarios and both levels' whole sign-off runs are run again on the new layouts.
      - the run records of quad route 3 and top route 4, and ``make signoff``
+   * - R4-1
+     - The west region spans the whole center channel over the first column (x 1.08 to 132.12 um, 1,431 um2), and a placement region also keeps every cell outside its group out of it. The first column's gather stages (1,032 data flops, about 450 um2), the gate controls of quads 0 and 3 and the column's reset copy are then pushed east of the 6 um gap, to the middle column's west end where global routing had overflowed, and all 342 output nets of quads 0 and 3 cross that gap.
+     - high
+     - The region ends 36 um from the core's west edge, beside the pins, where its 858 cells (about 130 um2) fill about a third of it.
+     - the top's global route (overflow and congestion map, top route 4)
+   * - R4-2
+     - The top's channel regions have no fill check, unlike the partition's parts, so a region narrowed too far would be overfilled without a message.
+     - low
+     - The placement stage sums each channel's cell area and stops when it exceeds the placement density.
+     - the top's placement log (fill of each channel, top route 4)
+   * - R4-3
+     - The phi coefficient of 1.03 cured the divergence (GPL-0307) that the fenced band caused in the second placement, and leaves its cause in place.
+     - low
+     - The placement returns to the default coefficient once the region is narrowed.
+     - the top's placement log (convergence, top route 4)

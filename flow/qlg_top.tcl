@@ -72,14 +72,14 @@ set bump_landing 20.0
 
 # placement
 set place_density 0.55
-# With the west end's guide the second placement, after the pins, diverged
-# (GPL-0307) at the default phi coefficient of 1.05.
-set placement_options {-max_phi_coef 1.03}
+set placement_options {}
 set placement_channels {
   north {u_op_dispatch/* u_attr_dispatch/* u_north_broadcast/*}
   south {u_south_broadcast/*}
   west {u_ahb_slave/* u_control_crossing/* u_reset_control/*}
 }
+# The west channel's 130 um2 of cells fill about a third of its first 36 um.
+set west_channel_length 36.0
 set repair_setup 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

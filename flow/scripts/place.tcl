@@ -125,9 +125,11 @@ if {$level_kind eq "partition"} {
 # south one, so each row's copies stay beside the input edges that they
 # drive and the shared words reach row S over the partitions on M7. The
 # AHB slave, the crossings and the reset control keep to the center
-# channel's west end, beside their pins: left free, the crossings drifted to
-# the middle column, where the partitions' export pins meet the gather, and
-# global routing overflowed 4,748 times there.
+# channel's west end, beside their pins, since left free the crossings
+# drifted to the middle column, where the partitions' export pins meet the
+# gather, and global routing overflowed 4,748 times there. A region also
+# keeps every other cell out, so the west one ends well short of the first
+# column's gather stages and gate controls.
 if {$level_kind eq "top"} {
   set core [$block getCoreArea]
   set die_middle [expr {[[$block getDieArea] dy] / 2}]
@@ -145,33 +147,38 @@ if {$level_kind eq "top"} {
     }
   }
   set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
-  set west_column_end [$core xMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_master} {
-      set west_column_end [expr {min($west_column_end, [[$inst getBBox] xMax])}]
-    }
-  }
+  set west_end [expr {[$core xMin] + [ord::microns_to_dbu $west_channel_length]}]
   set channels [dict create \
     north [list [$core xMin] [expr {$north_row_top + $halo_y}] [$core xMax] [$core yMax]] \
     south [list [$core xMin] [$core yMin] [$core xMax] [expr {$south_row_bottom - $halo_y}]] \
-    west [list [$core xMin] [expr {$south_top + $halo_y}] $west_column_end [expr {$north_bottom - $halo_y}]]]
+    west [list [$core xMin] [expr {$south_top + $halo_y}] $west_end [expr {$north_bottom - $halo_y}]]]
   foreach {channel patterns} $placement_channels {
     set region [odb::dbRegion_create $block $channel]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[dict get $channels $channel]
     set group [odb::dbGroup_create $region $channel]
     set count 0
+    set cell_area 0.0
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
           $group addInst $inst
           incr count
+          set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
           break
         }
       }
     }
-    puts "place: $count cells kept to the $channel channel"
+
+    # fail where a channel's cells overfill it
+    lassign [dict get $channels $channel] x0 y0 x1 y1
+    set fill [expr {100.0 * $cell_area / (double($x1 - $x0) * ($y1 - $y0))}]
+    puts [format "place: %d cells kept to the %s channel, %.1f%% of its area" $count $channel $fill]
+    if {$fill > 100.0 * $place_density} {
+      error "place: the $channel channel's cells fill [format %.1f $fill]% of it"
+    }
   }
 }
 
