@@ -98,6 +98,7 @@ set scan_out_port scan_out
 # with that margin.
 set macro_clock_pins {rclk wclk}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+set tree_gate_cell ICGx3_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin 6.0
 # Setup is repaired with a margin at the clock tree stage, since the global

@@ -27,6 +27,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+# swap the clock gates for faster ones
+# Synthesis maps every gate to the RTL's ICGx1 RVT, which takes about 90 ps
+# at the slow corner against about 30 for the gate that the settings name.
+# Nearly every sink net lies behind a gate, so the gate's delay adds to the
+# whole partition's insertion.
+set gate_master [[ord::get_db] findMaster $tree_gate_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+detailed_placement
+puts "cts: $swapped clock gates swapped to $tree_gate_cell"
+
 # build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
