@@ -123,6 +123,7 @@ set eco_slew_margin 10
 # FF on the first route) and setup (-35.7 ps at SS), and the router then
 # reroutes the changed nets and the two violations left by detailed routing.
 set eco_repair 1
+set eco_reroute all
 set congestion_iterations 50
 # Fill cells are placed in every Vt flavor, since each row needs fill of the
 # flavor beside it.

@@ -122,6 +122,7 @@ set congestion_iterations 20
 set route_passes 12
 # The routed repair fixes hold, slew and setup on the extracted layout.
 set eco_repair 1
+set eco_reroute changed
 set eco_hold_margin 5.0
 set eco_slew_margin 10
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

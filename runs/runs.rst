@@ -246,3 +246,24 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      -
      - insertion 730.0 ps, skew 171.8 ps
+   * - quad route 3 (``quad_route_3.rst``)
+     - f11ce55
+     - qlg_quad, 123.1 x 81.8 um, gates ICGx3 SLVT
+     - detailed route (24 passes), routed repair
+     - -65.3 after the repair (-102.0 at global route)
+     - -415.0
+     - +5.0 after the repair
+     - 18
+     - 1 after the first route
+     - 32,045 cells after the tree
+   * - top route 4 (``top_route_4.rst``)
+     - f11ce55
+     - qlg_top, 399.4 x 199.6 um, channel guides, column tree
+     - detailed route, running
+     - -50.1 at global route
+     - -76.7
+     - -7.6
+     - 0
+     - 5,499 after the third pass
+     - 20,718 cells placed
+

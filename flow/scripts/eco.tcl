@@ -71,10 +71,13 @@ foreach inst $held {
 check_placement -verbose
 
 # drop the routes of every net on a new, moved or resized cell
+# On the partition the router left about 3,500 violations after nine passes
+# over the 701 nets of one repair, against a single one after a whole route
+# of the same layout, so there every signal net is routed again.
 set dropped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  if {$eco_reroute ne "all" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -88,9 +91,12 @@ foreach inst [$block getInsts] {
 puts "eco: routes of $dropped nets dropped"
 
 # route the changes
-# The routed wires of every other net count as blockages here, so the
-# incremental route is let through with the overflow that they leave.
+# The routed wires of every other net count as blockages in an incremental
+# route, so it is let through with the overflow that they leave.
 global_route -end_incremental -allow_congestion
+if {$eco_reroute eq "all"} {
+  global_route -congestion_iterations $congestion_iterations -allow_congestion
+}
 set reports $out/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

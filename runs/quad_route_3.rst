@@ -1,0 +1,30 @@
+Third partition route, with faster clock gates
+==============================================
+
+The partition was rebuilt from its RTL with the constant pipeline bits removed, the full-load bench workload, the redrawn grid over the banks and the tree balanced on global routes, and then with its 61 clock gates swapped from the RTL's ICGx1 RVT to ICGx3 SLVT ahead of the tree. The flow ran on eight routing threads and four for every other stage.
+
+Clock tree
+----------
+
+A probe of the first tree of this run (``cts.odb`` before the gate swap, arrivals on a global route) listed 464 sink nets between 250 and 298 ps, and 448 of them behind a gate. Every one of those paths ran root, two BUFx12, BUFx8, the gate, and two or three BUFx12::
+
+    298.4  clknet_3_1_0_u_op_queue/_1617_   BUFx12>BUFx12>BUFx8>ICGx1_R>BUFx12>BUFx12
+    295.6  clknet_4_6__leaf_u_attr_fifo/_1288_   BUFx12>BUFx12>BUFx8>ICGx1_R>BUFx12>BUFx12>BUFx12
+
+The RTL's gate takes about 90 ps at SS against about 30 ps for ICGx3 SLVT, so the gate set the target that every other branch was padded to. With the swap::
+
+    cts: 61 clock gates swapped to ICGx3_ASAP7_75t_SL
+    balance: 464 sink nets from 142.6 to 249.6 ps
+    cts: sink nets balanced to 249.6 ps
+    cts: WNS 29.4 ps, TNS 0.0 ps, hold WNS 3.9 ps
+
+Routing
+-------
+
+Global routing ended with 18 overflows (72 before the swap) and the stage's own timing at -102.0 ps setup and -38.1 ps hold. A probe on a fresh global route of the same database read -34.6 ps on the same path, from the tag pipe into subtractor 1's first stage, with the launch clock at 264.6 ps and the capture clock at 223.7 ps. The path's own logic runs about 1,200 ps, through the derivative operand select (an AOI21x1 driving 15 fF at a slew of 163 ps) and the subtractor's alignment.
+
+Detailed routing took 76 minutes and 24 passes, from 17,239 violations after the first pass to 1 (an M3 spacing to VDD at ``u_writeback/_0456_``). The routed repair then read the extracted routes at -85.0 ps setup and -30.0 ps hold, inserted 45 slew buffers and 207 hold buffers, and resized 172 cells for setup::
+
+    final |       0 |     172 |        0 |      0 |     0 |    +0.0% |  -65.315 |   -21631.2 |     -415.0 |     13 | u_deriv/u_sub_1/d1_far_magnitude\[25\]$_DFF_P_/D
+
+The resizer could not buffer the drivers on that path (RSZ-0075 on ``u_deriv/u_sub_1/_4457_`` and six others). The subtractor's second stage is also short (-39.0 ps at global route from ``d1_far_magnitude[7]`` to the writeback), so delaying the capture clock of the first stage would only move the miss.
