@@ -123,19 +123,33 @@ Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume
 
 Because the port budgets count from the mean arrival at the port registers, a neighbour that launches into the block or captures from it must balance its own clock to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
 
-FIGURE: core_clk mean arrival at the top's port registers (operation, attribute, export and LOD) at SS and FF, flat timing
+The latencies of the current layouts come from the clock tree stages, which read the trees on a global route (quad route 3 and top route 4). Flat timing of the routed levels has not been run on these layouts, so treat these figures as estimates. On the earlier layouts, flat timing read 730.0 ps of insertion and 171.8 ps of skew at SS, which the column tree replaces.
 
-FIGURE: fab_clk mean arrival at the AHB port registers at SS and FF, flat timing
+.. list-table::
+   :header-rows: 1
 
-FIGURE: port register spread around the mean arrival (port skew) at SS, TT and FF, sign-off of the top
+   * - Point
+     - SS (ps)
+     - FF (ps)
+     - Source
+   * - ``core_clk`` at the six partitions' clock pins
+     - 316.7 to 340.0
+     - 189.0 to 216.6
+     - top clock tree stage
+   * - partition clock pin to its registers and SRAM clock pins
+     - 210.6 to 251.8
+     - 130.5 to 177.3
+     - partition clock tree views
+   * - ``core_clk`` at the top's own registers
+     - 536.2 to 606.6
+     - 316.0 to 379.5
+     - top clock tree stage
+   * - ``core_clk`` at the registers of both levels
+     - 527.2 to 606.6 (skew 79.3)
+     - 316.0 to 394.0 (skew 78.0)
+     - top clock tree stage
 
-FIGURE: core_clk arrival at the six partitions' clock pins, earliest and latest, at SS and FF, flat timing
-
-FIGURE: partition insertion from its clock pin to its registers and SRAM clock pins, earliest and latest, at SS and FF, partition timing views
-
-FIGURE: core_clk insertion to the latest register of both levels at SS, flat timing
-
-FIGURE: core_clk skew over both levels at SS and FF, flat timing
+The mean arrivals at the port registers of ``core_clk`` and ``fab_clk``, which a neighbour balances to, are given by the top's sign-off, which has not yet been run on these layouts. On the third route it read a port-register spread of 94.4 ps at SS and 98.0 ps at FF against the 62.5 ps that sign-off allows.
 
 Power
 -----
@@ -153,17 +167,33 @@ y \\ x     25   75   125  175  225  275  325  375
 
 The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. Any other bump map must be analyzed again, because the IR figures hold for this one only.
 
-FIGURE: full-load power of both levels at SS, power scenarios on the routed netlists
+The power and drop figures below were measured on the earlier layouts (the partition's routed repair of sign-off 2 and the top's third route), with the partition's bench at full load. The power scenarios and both levels' sign-off have not been run on the current layouts.
 
-FIGURE: idle power at SS and its share of full load (limit 15%), power scenarios
+.. list-table::
+   :header-rows: 1
 
-FIGURE: two-quad power at SS and its share of full load (limit 40%), power scenarios
+   * - Figure
+     - Value
+     - Limit
+     - Source
+   * - partition power over the bench's full-load window, TT
+     - 42.65 mW
+     -
+     - partition sign-off's power check on the bench's workload run, earlier layout
+   * - partition static drop, VDD and VSS, TT
+     - 0.60% on each rail
+     - 0.4%
+     - sign-off 2, partition
+   * - top static drop, TT
+     - 1.88%
+     - 2.0%
+     - sign-off 3, top
+   * - both levels at 1.25 times full load, SS
+     - 5.72% on VDD, 5.65% on VSS
+     - 3%
+     - power scenarios, project's own drop analysis
 
-FIGURE: partition static IR drop on VDD and VSS at TT, sign-off (limit 0.4%)
-
-FIGURE: top static IR drop on VDD and VSS at TT, sign-off (limit 2.0%)
-
-FIGURE: static IR drop at the partitions at full load, VDD and VSS at SS, power scenarios
+The partition's grid has since been redrawn with straps over every bank. The project's own analysis of the new grid reads 0.25% at 46 mW a partition, which sign-off has not yet confirmed.
 
 Reset sequence
 --------------
@@ -207,11 +237,53 @@ That covers all 48 partition chains, 8 in each partition. A lockup latch (DLLx1,
 
 Every flop inverts the shifted data, because ASAP7's scan flop (SDFH) has only an inverted output. The latches do not invert. What leaves a chain is its input inverted once for every flop in the chain. Generate patterns and simulate shift on the hand-off netlist, because the chains are stitched after placement and the RTL ties ``scan_out`` low.
 
-FIGURE: flops in each of the 16 top chains, new layouts
+The placement stages of the current layouts stitched these chains. Each partition chain holds 532 or 533 flops and each top stripe 349 or 350.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops in each
+   * - 0, 1, 2, 7, 8, 13
+     - 1,945
+   * - 3, 6, 9, 12
+     - 1,946
+   * - 4, 5, 10, 11, 14
+     - 1,948
+   * - 15
+     - 2,040, of which 91 are ``fab_clk`` registers
 
 Open items
 ----------
 
 These items stand open at hand-off, each with the figure that sign-off or the project's own checks measured. Until an item is closed, treat any figure that it names as an estimate and the views that it touches as preliminary.
 
-FIGURE: open items from signoff/pending
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - partition setup
+     - -65.3 ps at SS on subtractor 1's first stage after the routed repair
+     - quad route 3
+   * - partition static drop
+     - 0.60% against 0.4% (earlier grid), new grid not yet judged
+     - sign-off 2, partition
+   * - top routing
+     - 1,084 violations after four passes of the detailed route, still running
+     - top route 4
+   * - core clock insertion
+     - 606.6 ps at SS estimated at the top's clock tree stage, against 600 ps
+     - top route 4
+   * - core clock skew
+     - 79.3 ps at SS estimated, against 100 ps, flat timing not yet run
+     - top route 4
+   * - SRAMs
+     - 24 with six partitions, against 32 planned
+     -
+   * - drop at 1.25 times full load
+     - 5.72% against 3% on the earlier layouts
+     - power scenarios
+
+Everything else that sign-off judges at the top (equivalence, routing, DRC, LVS, timing, clocks, slew) was last judged on the third route and is to be judged again on the fourth.
