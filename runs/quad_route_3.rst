@@ -28,3 +28,19 @@ Detailed routing took 76 minutes and 24 passes, from 17,239 violations after the
     final |       0 |     172 |        0 |      0 |     0 |    +0.0% |  -65.315 |   -21631.2 |     -415.0 |     13 | u_deriv/u_sub_1/d1_far_magnitude\[25\]$_DFF_P_/D
 
 The resizer could not buffer the drivers on that path (RSZ-0075 on ``u_deriv/u_sub_1/_4457_`` and six others). The subtractor's second stage is also short (-39.0 ps at global route from ``d1_far_magnitude[7]`` to the writeback), so delaying the capture clock of the first stage would only move the miss.
+
+Route after the repair
+----------------------
+
+The repair's incremental route dropped the routes of 701 nets and the router then stood still::
+
+    pass        1      2      3      4      5      6      7      8      9      10
+    violations  8,141  4,152  3,969  3,664  3,558  3,547  3,518  3,518  3,513  3,513
+
+It was stopped, and the routed repair now routes every signal net again from a fresh global route on the partition (``eco_reroute all``), while the top keeps the incremental route of the changed nets. That route fell to 116 violations by its thirteenth pass and then held there for several passes, each on about one thread::
+
+    pass        1       2      3      4      5    6    7    8    9    10   11   12   13   14   15   16
+    violations  17,500  5,517  4,652  1,204  751  513  354  314  269  213  182  177  125  116  116  116
+
+The first route of the same layout had reached 1 by its 24th pass. The final stage, the partition's views and its whole sign-off run follow this route.
+

@@ -41,11 +41,51 @@ These are estimates. The latest register is one of the top's own (606.6 ps), 6.6
 Detailed routing
 ----------------
 
-Detailed routing (eight threads, beside the partition's routes) was still running when this record was written::
+Detailed routing (twelve passes on eight threads, beside the partition's routes) took 2 h 55 min::
 
-    pass    violations   time
-    1       22,195       45 min
-    2        6,143       49 min
-    3        5,499       20 min
+    pass        1       2      3      4    5    6    7    8    9   10   11   12
+    violations  22,195  6,143  5,499  1,084  523  370  288  217  170  147  127  121
+    minutes     45      49     20     15     9    7    6    5    4    4    4    3
 
-The first pass met 22,195 violations against 30,101 on the third route, mostly shorts and end-of-line keep-outs on M2 to M4. The later passes fall slowly, as on the third route. The dense center channel is the likely cause, and was not confirmed, since the router writes its marker file only at its end.
+The first pass met 22,195 violations against 30,101 on the third route, and the route ended at 121 against 10,172. Of the 121, 93 are M3 shorts and 15 M3 spacings, and 102 involve VDD or VSS. They lie where the cells are densest: 37 in the center channel's east end (x 360 to 400 um, the third column's export gather, whose stages the export pins on the east edge draw together) and 38 in the north channel between x 160 and 240 um (the dispatch)::
+
+    violation type: Short
+        srcs: net:u_export_gather/g_column\[2\].u_stage/u_north_buffer/_0619_ net:VDD
+
+Routed repair
+-------------
+
+The extracted route read -75.7 ps setup and -19.6 ps hold. The routed repair, now on at the top, inserted 190 slew buffers and 66 hold buffers, resized 11 cells for setup, and met both on the extracted parasitics before its route::
+
+    final |       0 |      66 |            0 |    +0.0% |   5.027 |   0.000 | u_lod_gather/g_column[1].u_stage/u_output_skid/spare_data[21]$_DFF_P_/D
+    final |       0 |      11 |        0 |      0 |     0 |    +0.0% |    0.053 |   -28716.6 |        0.0 |      0 | u_attr_dispatch/_1130_/ENA
+
+It then dropped the routes of 317 nets and routed them again incrementally. That route, fill, GDS, the top's views and its whole sign-off run were still to come when this record was written, so the top has not been judged on this layout, and flat timing has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third route
+     - Fourth route
+   * - global route overflow
+     - 2,284
+     - 0
+   * - global route WNS, hold
+     - -46.1 ps, -118.6 ps
+     - -50.1 ps, -7.6 ps
+   * - violations after the detailed route
+     - 10,172 (five passes)
+     - 121 (twelve passes)
+   * - extracted WNS, hold, before any routed repair
+     - -67.4 ps, -132.2 ps
+     - -75.7 ps, -19.6 ps
+   * - hold buffers
+     - 3,216
+     - 3,523 at the clock tree stage and 66 in the routed repair
+   * - insertion and skew at SS, estimated at the clock tree stage
+     - 654 ps, 88 ps
+     - 606.6 ps, 79.3 ps
+
+The hold buffers did not fall with the column tree. Counted by the register that each buffer drives, 1,857 of the 3,523 stand ahead of the export gather's stages and output skid and 372 ahead of the LOD gather's, which take the partitions' export and LOD words and pass them from column to column. Those paths were not read one by one, so it is not yet known whether the cause is the clock spread between the partitions' output registers and the gather, or the short column-to-column paths at FF.
+
