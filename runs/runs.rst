@@ -259,11 +259,11 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
    * - top route 4 (``top_route_4.rst``)
      - f11ce55
      - qlg_top, 399.4 x 199.6 um, channel guides, column tree
-     - detailed route, running
-     - -50.1 at global route
-     - -76.7
-     - -7.6
+     - detailed route (12 passes), routed repair (its route stopped)
+     - -75.7 extracted, +0.05 after the repair (-50.1 at global route)
+     - -76.7 at global route
+     - -19.6 extracted, +5.0 after the repair
      - 0
-     - 5,499 after the third pass
+     - 121 after the detailed route
      - 20,718 cells placed
 

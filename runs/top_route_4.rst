@@ -60,7 +60,12 @@ The extracted route read -75.7 ps setup and -19.6 ps hold. The routed repair, no
     final |       0 |      66 |            0 |    +0.0% |   5.027 |   0.000 | u_lod_gather/g_column[1].u_stage/u_output_skid/spare_data[21]$_DFF_P_/D
     final |       0 |      11 |        0 |      0 |     0 |    +0.0% |    0.053 |   -28716.6 |        0.0 |      0 | u_attr_dispatch/_1130_/ENA
 
-It then dropped the routes of 317 nets and routed them again incrementally. That route, fill, GDS, the top's views and its whole sign-off run were still to come when this record was written, so the top has not been judged on this layout, and flat timing has not been run.
+It then dropped the routes of 317 nets and routed them again incrementally. Twice the router stopped about 30 minutes in with DRT-1231 on a scan-enable pin of an export gather register that no repaired cell had touched::
+
+    [ERROR DRT-1231] Pin u_export_gather/g_column\[2\].u_stage/u_south_buffer/entry_data\[1\]\[31\]$_DFF_P_/SE does not have access point
+    eco: routes of net4742 dropped for u_export_gather/g_column\[2\].u_stage/u_south_buffer/entry_data\[1\]\[31\]$_DFF_P_/SE, route attempt 2
+
+The stage drops that net's routes and starts the route again, and its third attempt was stopped for time. Fill, GDS, the top's views and its whole sign-off run have therefore not been run, the top has not been judged on this layout, and flat timing has not been run.
 
 .. list-table::
    :header-rows: 1
