@@ -15,7 +15,7 @@ The last whole sign-off runs are those of the earlier layouts: the partition's r
 Both levels have since been rebuilt on the current flow (quad route 3 and top route 4, commit f11ce55), and neither has yet been judged whole on it:
 
 - The partition's constant pipeline bits are gone from the RTL, its bench runs the full load that sign-off judges IR at, its grid has straps over every bank, and its clock gates are swapped to ICGx3 SLVT, which took its balanced insertion from 273.9 to 249.6 ps. After the routed repair it still misses setup by 65.3 ps on subtractor 1's first stage. Its route after the repair is being run again, since the incremental route of the repaired nets stalled at about 3,500 violations.
-- The top's global route is clean (no overflow, against 4,748 on the run before), once the guide region for the AHB slave, the crossings and the reset control no longer fenced off the first column's gather. Its detailed route falls from 22,195 violations after the first pass to 1,084 after the fourth and was still running.
+- The top's global route is clean (no overflow, against 4,748 on the run before), once the guide region for the AHB slave, the crossings and the reset control no longer fenced off the first column's gather. Its detailed route ended at 121 violations after twelve passes (2 h 55 min), nearly all M3 shorts to the grid where the channels are densest. The routed repair met setup and hold on the extracted routes, and its incremental route was stopped after two restarts on a pin without access (DRT-1231), so the top has no final layout yet.
 - The clock tree stages estimate 527.2 to 606.6 ps at SS over the registers of both levels (skew 79.3 ps), against the 600 ps and 100 ps limits. Flat timing has not been run on these layouts.
 
 | Item | State |
@@ -26,7 +26,7 @@ Both levels have since been rebuilt on the current flow (quad route 3 and top ro
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | both levels through the clock tree and global route on the current flow; the partition through detailed route and routed repair; the top in detailed routing |
+| flow | both levels through detailed route and routed repair on the current flow; neither has a final layout on it yet |
 | sign-off | whole runs of the earlier layouts only (see above) |
 
 ## Targets
@@ -50,9 +50,9 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | IR drop at 1.25 times full load | 3% for both levels | 5.72% on VDD and 5.65% on VSS (miss), earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
 | setup, partition | no negative slack | -65.3 ps at SS after the routed repair (13 endpoints), -26.1 ps on the earlier layout | quad route 3, f11ce55 |
 | hold, partition | no negative slack | +5.0 ps after the routed repair | quad route 3, f11ce55 |
-| setup and hold, top | no negative slack | -50.1 ps and -7.6 ps at global route, before the routed repair | top route 4, f11ce55 |
+| setup and hold, top | no negative slack | -75.7 ps and -19.6 ps on the extracted route, +0.05 ps and +5.0 ps after the routed repair, before its route | top route 4, f11ce55 |
 | routing, partition | no violation | 1 after the first route, rerouted after the repair | quad route 3, be7ed89 |
-| routing, top | no violation | 1,084 after the fourth pass, route running | top route 4, f11ce55 |
+| routing, top | no violation | 121 after the detailed route (10,172 on the third route) | top route 4, f11ce55 |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
 | scan | every chain shifts | 16 top chains through 48 partition chains, 1,945 to 2,040 flops each; shift simulated on the earlier layouts only | `check-scan`, placement logs |
