@@ -271,7 +271,7 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - 0.60% against 0.4% (earlier grid), new grid not yet judged
      - sign-off 2, partition
    * - top routing
-     - 1,084 violations after four passes of the detailed route, still running
+     - 121 violations after the detailed route, and the routed repair's route not finished
      - top route 4
    * - core clock insertion
      - 606.6 ps at SS estimated at the top's clock tree stage, against 600 ps
