@@ -37,10 +37,44 @@ The repair's incremental route dropped the routes of 701 nets and the router the
     pass        1      2      3      4      5      6      7      8      9      10
     violations  8,141  4,152  3,969  3,664  3,558  3,547  3,518  3,518  3,513  3,513
 
-It was stopped, and the routed repair now routes every signal net again from a fresh global route on the partition (``eco_reroute all``), while the top keeps the incremental route of the changed nets. That route fell to 116 violations by its thirteenth pass and then held there for several passes, each on about one thread::
+It was stopped, and the routed repair now routes every signal net again from a fresh global route on the partition (``eco_reroute all``), while the top keeps the incremental route of the changed nets. That route took 2 h 6 min for its 24 passes, beside the top's route. It held at 116 violations for four passes, on about one thread each, and then fell to 25::
 
-    pass        1       2      3      4      5    6    7    8    9    10   11   12   13   14   15   16
-    violations  17,500  5,517  4,652  1,204  751  513  354  314  269  213  182  177  125  116  116  116
+    pass        1       2      3      4      5    6    7    8    9    10   11   12
+    violations  17,500  5,517  4,652  1,204  751  513  354  314  269  213  182  177
+    pass        13   14   15   16   17   18   19   20   21   22   23   24
+    violations  125  116  116  116  116  708  334  181  126  96   32   26 -> 25
 
-The first route of the same layout had reached 1 by its 24th pass. The final stage, the partition's views and its whole sign-off run follow this route.
+The repair's hold buffers were chosen on the first route's parasitics, and the new route moved every wire, so hold came back::
 
+    eco: 25 violations
+    eco: WNS -52.0 ps, TNS -486.4 ps, hold WNS -20.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed repair 1 (``quad_eco_1.rst``)
+     - This run
+   * - balanced insertion on global routes
+     - 273.9 ps (second tree, before the gate swap)
+     - 249.6 ps
+   * - global route overflow
+     - 72
+     - 18
+   * - violations after the first route
+     - 2
+     - 1
+   * - extracted setup, hold before the repair
+     - -35.7 ps, -16.5 ps
+     - -85.0 ps, -30.0 ps
+   * - setup, hold after the repair and its route
+     - -26.1 ps, +4.9 ps
+     - -52.0 ps, -20.0 ps
+   * - violations after the repair's route
+     - 0
+     - 25
+
+A whole reroute after the repair therefore costs the repair's hold fixes, and an incremental one stalls. The next run repairs hold again after the reroute, or keeps the incremental route and drops the wires of the stalled region alone. The subtractor's two stages remain the setup limit on both layouts.
+
+.. image:: images/qlg_quad_route3_final.png
+   :width: 600

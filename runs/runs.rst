@@ -247,14 +247,14 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      - insertion 730.0 ps, skew 171.8 ps
    * - quad route 3 (``quad_route_3.rst``)
-     - f11ce55
+     - f11ce55, be7ed89 for the reroute
      - qlg_quad, 123.1 x 81.8 um, gates ICGx3 SLVT
-     - detailed route (24 passes), routed repair
-     - -65.3 after the repair (-102.0 at global route)
-     - -415.0
-     - +5.0 after the repair
+     - detailed route (24 passes), routed repair, reroute (24 passes), fill, GDS
+     - -52.0 extracted after the reroute (-65.3 after the repair, -102.0 at global route)
+     - -486.4
+     - -20.0 after the reroute
      - 18
-     - 1 after the first route
+     - 1 after the first route, 25 after the reroute
      - 32,045 cells after the tree
    * - top route 4 (``top_route_4.rst``)
      - f11ce55
