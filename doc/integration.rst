@@ -265,11 +265,11 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - Figure
      - Run
    * - partition setup
-     - -65.3 ps at SS on subtractor 1's first stage after the routed repair
-     - quad route 3
+     - -52.0 ps at SS on the derivative subtractors, and hold -20.0 ps at FF after the reroute
+     - sign-off 4, partition
    * - partition static drop
-     - 0.60% against 0.4% (earlier grid), new grid not yet judged
-     - sign-off 2, partition
+     - 0.44% on VSS against 0.4% at 42.6 mW
+     - sign-off 4, partition
    * - top routing
      - 121 violations after the detailed route, and the routed repair's route not finished
      - top route 4

@@ -78,3 +78,50 @@ A whole reroute after the repair therefore costs the repair's hold fixes, and an
 
 .. image:: images/qlg_quad_route3_final.png
    :width: 600
+
+Sign-off
+--------
+
+The whole run (``signoff run -j 12 signoff/qlg_quad.toml --record``) took 8 minutes::
+
+    SIGNOFF FAIL qlg_quad (not signed off): 22 passed; failed: rtl, routing, drc; open: ir, slack, electrical
+
+The register-by-register comparison now passes, since the RTL no longer holds the constant pipeline bits, and it failed only on its pending row, which is removed. Routing and DRC failed on the 25 violations of the reroute, which had no row. Both now have rows, and the run was repeated with the rows as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 2 (``quad_eco_1.rst``)
+     - This run
+   * - rtl
+     - 152 registers differ
+     - passes
+   * - static drop
+     - 0.60% on each rail
+     - 0.44% on VSS, VDD within 0.4%
+   * - power over the full-load window, TT
+     - 39.5 mW (earlier bench window)
+     - 42.6 mW (macros 29.9 mW)
+   * - setup at SS
+     - -26.1 ps, 7 endpoints
+     - -52.0 ps, 26 endpoints (subtractor 0 to the writeback)
+   * - hold at FF
+     - +4.9 ps
+     - -20.0 ps, 32 endpoints (export buffer scan inputs)
+   * - routing, DRC markers judged
+     - 0, 0
+     - 25, 5 (all in the writeback at x 58 to 66 um, y 11 to 15 um)
+   * - slew over 0.32 ns at SS
+     - 14 pins
+     - 13 pins
+   * - clock latency, skew, port skew
+     - 225 ps, 76 ps, 39 ps
+     - 241.5 ps, 64.9 ps, 19.5 ps
+
+The grid with straps over every bank takes VDD within the limit and VSS to 0.44%, with the worst point at the root buffer of the register tree (``clkbuf_0_core_clk_regs``), not at a bank.
+
+The repeat, with the rows as they stand, took 9 minutes::
+
+    SIGNOFF OPEN qlg_quad (not signed off): 23 passed; open: routing, ir, drc, slack, electrical
+

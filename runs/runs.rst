@@ -266,4 +266,14 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 0
      - 121 after the detailed route
      - 20,718 cells placed
+   * - sign-off 4, partition (``quad_route_3.rst``)
+     - be7ed89 layout
+     - qlg_quad
+     - whole ``signoff run``, both modes, SIGNOFF OPEN
+     - -52.0 at SS
+     - -486.4
+     - -20.0 at FF
+     -
+     - 5 judged, 25 routing
+     - 33,192 cells, 59.5%
 

@@ -10,11 +10,11 @@ The picture shows the whole top at global route (top route 4, commit f11ce55), w
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The last whole sign-off runs are those of the earlier layouts: the partition's routed repair (sign-off 2, layout of commit 8357dd1, SIGNOFF OPEN with 23 checks passing) and the top's third route (sign-off 3, layout of commit 7f7faa3, SIGNOFF FAIL). Their open rows stand in [signoff/pending](signoff/pending) with their figures and runs.
+The partition was judged whole on the current flow (sign-off 4, layout of commit be7ed89): SIGNOFF OPEN, with 23 checks passing and routing, ir, drc, slack and electrical open. The top's last whole run is that of its third route (sign-off 3, layout of commit 7f7faa3, SIGNOFF FAIL). The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs.
 
-Both levels have since been rebuilt on the current flow (quad route 3 and top route 4, commit f11ce55), and neither has yet been judged whole on it:
+Both levels have been rebuilt on the current flow (quad route 3 and top route 4, commit f11ce55, and be7ed89 for the partition's reroute after its repair):
 
-- The partition's constant pipeline bits are gone from the RTL, its bench runs the full load that sign-off judges IR at, its grid has straps over every bank, and its clock gates are swapped to ICGx3 SLVT, which took its balanced insertion from 273.9 to 249.6 ps. After the routed repair it still misses setup by 65.3 ps on subtractor 1's first stage. Its route after the repair is being run again, since the incremental route of the repaired nets stalled at about 3,500 violations.
+- The partition's constant pipeline bits are gone from the RTL, and the register-by-register comparison with the RTL now passes. Its bench runs the full load that sign-off judges IR at (42.6 mW at TT), its grid has straps over every bank (VDD within 0.4%, VSS at 0.44%), and its clock gates are swapped to ICGx3 SLVT, which took its balanced insertion from 273.9 to 249.6 ps (sign-off reads 241.5 ps of latency and 64.9 ps of skew). It misses setup by 52.0 ps on the derivative subtractors' two stages. The routed repair's incremental route stalled at about 3,500 violations, and the whole reroute that replaced it left 25 violations in one spot of the writeback and hold misses of up to 20.0 ps at FF, since it moved the wires that the repair's hold buffers were chosen for.
 - The top's global route is clean (no overflow, against 4,748 on the run before), once the guide region for the AHB slave, the crossings and the reset control no longer fenced off the first column's gather. Its detailed route ended at 121 violations after twelve passes (2 h 55 min), nearly all M3 shorts to the grid where the channels are densest. The routed repair met setup and hold on the extracted routes, and its incremental route was stopped after two restarts on a pin without access (DRT-1231), so the top has no final layout yet.
 - The clock tree stages estimate 527.2 to 606.6 ps at SS over the registers of both levels (skew 79.3 ps), against the 600 ps and 100 ps limits. Flat timing has not been run on these layouts.
 
@@ -27,7 +27,7 @@ Both levels have since been rebuilt on the current flow (quad route 3 and top ro
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
 | flow | both levels through detailed route and routed repair on the current flow; neither has a final layout on it yet |
-| sign-off | whole runs of the earlier layouts only (see above) |
+| sign-off | partition SIGNOFF OPEN on the current flow (23 pass); top judged on its third route only |
 
 ## Targets
 
@@ -38,7 +38,7 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | throughput | 2 FMAs per quad per cycle | 2.0 (12 per cycle, 6 quads) | bench `workload`, CI of 4534c8b |
 | read to FMA result written | 9 cycles | 9: a dependent chain runs at exactly one operation per 10 cycles | bench `latency`, CI of 4534c8b |
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
-| partition utilization | 54% | 54.5% at the floorplan, 59% after the tree and repair | quad route 3, f11ce55 |
+| partition utilization | 54% | 54.5% at the floorplan, 59.5% at sign-off | quad route 3, sign-off 4 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
 | core clock insertion | at most 600 ps | 606.6 ps at SS, estimated at the top's clock tree stage (miss); 730.0 ps in flat timing of the earlier layouts | top route 4, f11ce55; flat timing 2 |
 | core clock skew | at most 100 ps | 79.3 ps at SS and 78.0 ps at FF, estimated; 171.8 ps in flat timing of the earlier layouts | top route 4, f11ce55; flat timing 2 |
@@ -46,12 +46,12 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | flops behind clock gates | at least 92% | 94.6% over both levels, earlier layouts | `check-gating-vt`, 8357dd1 and 7f7faa3 |
 | idle power | at most 15% of full load | 1.5% at TT, earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
 | two-quad power | at most 40% of full load | 34.5% at TT, earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
-| static IR drop | 0.4% partition, 2.0% top | partition 0.60% (miss) and top 1.88%, earlier layouts; the new partition grid reads 0.25% in the project's own analysis, not yet judged by sign-off | sign-off 2 and 3 |
+| static IR drop | 0.4% partition, 2.0% top | partition 0.44% on VSS (miss) and within 0.4% on VDD at 42.6 mW; top 1.88% on its third route | sign-off 4, be7ed89; sign-off 3, 7f7faa3 |
 | IR drop at 1.25 times full load | 3% for both levels | 5.72% on VDD and 5.65% on VSS (miss), earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
-| setup, partition | no negative slack | -65.3 ps at SS after the routed repair (13 endpoints), -26.1 ps on the earlier layout | quad route 3, f11ce55 |
-| hold, partition | no negative slack | +5.0 ps after the routed repair | quad route 3, f11ce55 |
+| setup, partition | no negative slack | -52.0 ps at SS (26 endpoints), -26.1 ps on the earlier layout | sign-off 4, be7ed89 |
+| hold, partition | no negative slack | -3.6 ps at SS, -20.0 ps at FF after the reroute | sign-off 4, be7ed89 |
 | setup and hold, top | no negative slack | -75.7 ps and -19.6 ps on the extracted route, +0.05 ps and +5.0 ps after the routed repair, before its route | top route 4, f11ce55 |
-| routing, partition | no violation | 1 after the first route, rerouted after the repair | quad route 3, be7ed89 |
+| routing, partition | no violation | 25 after the reroute (1 after the first route) | sign-off 4, be7ed89 |
 | routing, top | no violation | 121 after the detailed route (10,172 on the third route) | top route 4, f11ce55 |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
