@@ -193,7 +193,7 @@ The power and drop figures below were measured on the earlier layouts (the parti
      - 3%
      - power scenarios, project's own drop analysis
 
-The partition's grid has since been redrawn with straps over every bank. The project's own analysis of the new grid reads 0.25% at 46 mW a partition, which sign-off has not yet confirmed.
+The partition's grid has since been redrawn with straps over every bank. Sign-off of the partition on it (sign-off 4) reads 42.6 mW over the full-load window at TT and a static drop of 0.44% on VSS, with VDD within 0.4%.
 
 Reset sequence
 --------------
