@@ -60,7 +60,7 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 1,949 s with two steps at a time (commit 4534c8b).
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 2,593 s with two steps at a time, beside the flow runs (commit 3a7672c; later commits change documents, records and the pending list, and `signoff run --only lock,design` and `--early` pass on the final pending list).
 
 The project needs these tools on the path: the `signoff` command, which is the project's sign-off and whose verdict SIGNOFF PASS alone counts as signed off, Yosys with `read_slang`, OpenROAD with its `sta`, KLayout with its Python module, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
