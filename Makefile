@@ -26,8 +26,8 @@ TOP_FLOW := $(TOP_SETTINGS) flow/scripts/load.tcl constraints/qlg_top.sdc
 .PHONY: all ci ci-flow early check-floorplan bench-quad bench-top mutants-quad mutants-top clean FORCE
 .PHONY: synth floorplan pdn place
 .PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-views
-.PHONY: quad-cts quad-global-route quad-detail-route quad-eco quad-final
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-final top-views
+.PHONY: quad-cts quad-global-route quad-detail-route quad-eco quad-touchup quad-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-touchup top-final top-views
 .PHONY: signoff signoff-quad signoff-top
 
 all: place
@@ -47,6 +47,7 @@ quad-cts: $(QUAD)/cts.odb
 quad-global-route: $(QUAD)/grt.odb
 quad-detail-route: $(QUAD)/routed.odb
 quad-eco: $(QUAD)/eco.odb
+quad-touchup: $(QUAD)/touchup.odb
 quad-final: $(QUAD)/final.odb
 
 top-synth: $(TOP)/synth.v
@@ -57,6 +58,7 @@ top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/grt.odb
 top-detail-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
+top-touchup: $(TOP)/touchup.odb
 top-final: $(TOP)/final.odb
 
 # stage input digests
@@ -140,11 +142,15 @@ $(QUAD)/routed.digest: $(QUAD)/grt.odb $(QUAD_FLOW) flow/scripts/detail_route.tc
 $(QUAD)/routed.odb: $(QUAD)/routed.digest
 	$(call openroad_stage,qlg_quad,detail_route,$(ROUTE_THREADS))
 
-$(QUAD)/eco.digest: $(QUAD)/routed.odb $(QUAD_FLOW) flow/scripts/eco.tcl flow/scripts/extract.tcl
+$(QUAD)/eco.digest: $(QUAD)/routed.odb $(QUAD_FLOW) flow/scripts/eco.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
 $(QUAD)/eco.odb: $(QUAD)/eco.digest
 	$(call openroad_stage,qlg_quad,eco,$(ROUTE_THREADS))
 
-$(QUAD)/final.digest: $(QUAD)/eco.odb $(QUAD_FLOW) flow/scripts/finish.tcl
+$(QUAD)/touchup.digest: $(QUAD)/eco.odb $(QUAD_FLOW) flow/scripts/touchup.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
+$(QUAD)/touchup.odb: $(QUAD)/touchup.digest
+	$(call openroad_stage,qlg_quad,touchup,$(ROUTE_THREADS))
+
+$(QUAD)/final.digest: $(QUAD)/touchup.odb $(QUAD_FLOW) flow/scripts/finish.tcl
 $(QUAD)/final.odb: $(QUAD)/final.digest
 	$(call openroad_stage,qlg_quad,finish)
 
@@ -178,11 +184,15 @@ $(TOP)/routed.digest: $(TOP)/grt.odb $(TOP_FLOW) flow/scripts/detail_route.tcl
 $(TOP)/routed.odb: $(TOP)/routed.digest
 	$(call openroad_stage,qlg_top,detail_route,$(ROUTE_THREADS))
 
-$(TOP)/eco.digest: $(TOP)/routed.odb $(TOP_FLOW) flow/scripts/eco.tcl flow/scripts/extract.tcl
+$(TOP)/eco.digest: $(TOP)/routed.odb $(TOP_FLOW) flow/scripts/eco.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
 $(TOP)/eco.odb: $(TOP)/eco.digest
 	$(call openroad_stage,qlg_top,eco,$(ROUTE_THREADS))
 
-$(TOP)/final.digest: $(TOP)/eco.odb $(QUAD)/final.gds $(TOP_FLOW) flow/scripts/finish.tcl
+$(TOP)/touchup.digest: $(TOP)/eco.odb $(TOP_FLOW) flow/scripts/touchup.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
+$(TOP)/touchup.odb: $(TOP)/touchup.digest
+	$(call openroad_stage,qlg_top,touchup,$(ROUTE_THREADS))
+
+$(TOP)/final.digest: $(TOP)/touchup.odb $(QUAD)/final.gds $(TOP_FLOW) flow/scripts/finish.tcl
 $(TOP)/final.odb: $(TOP)/final.digest
 	$(call openroad_stage,qlg_top,finish)
 

@@ -1,0 +1,68 @@
+# Timing touch-up after the routed repair
+
+# The routed repair of a level that routes every net again (the partition)
+# sizes its hold buffers for wires that the new route then moves: the
+# partition's first such repair met hold at +5.0 ps before its route and
+# read -20.0 ps at the fast corner in sign-off after it. This stage times
+# the extracted layout again, repairs what it misses and routes only the
+# changed cells' nets. A level that already meets setup and hold passes
+# its layout on unchanged.
+
+set corners {slow fast}
+source flow/scripts/load.tcl
+source flow/scripts/eco_lib.tcl
+load_stage eco
+set ::clock_tree_built 1
+load_constraints
+source $platform_dir/setRC.tcl
+set_global_routing_layers
+set block [ord::get_db_block]
+set reports $out/reports
+
+if {!$eco_repair} {
+  puts "touchup: no routed repair at this level"
+  save_stage touchup
+  exit
+}
+
+# Sign-off read the partition's first reroute 13 ps better than the flow
+# did (-52.0 against -65.3 ps), so setup is repaired to a margin of 10 ps.
+set setup_margin 10.0
+
+annotate_extracted eco
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "touchup: extracted WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/touchup_hold_before.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/touchup_setup_before.txt
+if {$setup >= $setup_margin && $hold >= 0.0} {
+  puts "touchup: setup and hold met, layout passed on unchanged"
+  save_stage touchup
+  exit
+}
+
+# swap the failing setup paths to SLVT, which moves no cell and no wire
+# The partition's setup misses lie on long derivative subtractor paths whose
+# cells the routed repair left largely at LVT and RVT (14 of the worst
+# path's 24 cells, its flops among them).
+swap_failing_paths $setup_margin $slvt_max_share 20
+
+# repair slew, hold and setup, in the routed repair's order and margins
+set before [cell_states]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# route only the changed cells' nets and those of their neighbors
+legalize_changes $before 1
+drop_routes [changed_cells $before] changed
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set violations [route_changes $reports/touchup_drc.rpt $route_passes]
+puts "touchup: $violations violations"
+
+save_stage touchup
+report_final_timing touchup
