@@ -73,6 +73,32 @@ proc legalize_changes {before padding} {
   check_placement -verbose
 }
 
+# forget the access points that the router chose for cells' pins
+# The database keeps each pin's access point on the master's pin that it
+# was chosen for. After a swap to another master, or beside a new
+# neighbor, that point no longer serves, and the router stops with
+# DRT-1231 (the partition's first touch-up met it on the scan input of a
+# flop swapped to SLVT). Cleared, the router chooses them again.
+proc clear_access_points {insts} {
+  foreach inst $insts {
+    foreach pin [$inst getITerms] {
+      $pin clearPrefAccessPoints
+    }
+  }
+}
+
+# the cells of the same rows within a micron of any of the cells
+proc cells_beside {insts} {
+  index_rows
+  set near [dict create]
+  foreach inst $insts {
+    foreach other [row_neighbors $inst] {
+      dict set near $other 1
+    }
+  }
+  return [dict keys $near]
+}
+
 # the cells within reach of a cell's pins: those of its own row that lie
 # within a micron of it
 proc row_neighbors {inst} {
@@ -150,8 +176,8 @@ proc drop_routes {changed mode} {
 
 # route, dropping the wires around any pin that has lost its access point
 # The router stops with DRT-1231 on an untouched pin that a moved neighbor
-# now blocks. The routes of that cell's nets and of its neighbors' are
-# dropped, and the route is run again.
+# now blocks. The access points of that cell and its neighbors are chosen
+# again, their nets' routes are dropped, and the route is run again.
 proc route_changes {drc_report passes} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -166,9 +192,10 @@ proc route_changes {drc_report passes} {
     if {$inst eq "NULL"} {
       error "eco: no cell for $pin_name"
     }
-    index_rows
+    set near [cells_beside [list $inst]]
+    clear_access_points [concat [list $inst] $near]
     set dropped [drop_cell_routes $inst 1]
-    foreach other [row_neighbors $inst] {
+    foreach other $near {
       incr dropped [drop_cell_routes $other 1]
     }
     puts "eco: routes of $dropped nets at [$inst getName] dropped for $pin_name, route attempt [expr {$attempt + 1}]"
@@ -211,7 +238,7 @@ proc swap_failing_paths {margin max_share rounds} {
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   }
-  set swapped 0
+  set swapped {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
     if {[llength $ends] == 0} break
@@ -241,14 +268,14 @@ proc swap_failing_paths {margin max_share rounds} {
         break
       }
       $inst swapMaster $twin
+      lappend swapped $inst
       incr slvt
       incr count
     }
-    incr swapped $count
     puts [format "eco: round %d, %d failing endpoints, %d cells swapped to SLVT, worst slack %.1f ps" \
       $round [llength $ends] $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     if {$count == 0} break
   }
-  puts [format "eco: %d cells swapped to SLVT, SLVT share %.1f%%" $swapped [expr {100.0 * $slvt / $cells}]]
+  puts [format "eco: %d cells swapped to SLVT, SLVT share %.1f%%" [llength $swapped] [expr {100.0 * $slvt / $cells}]]
   return $swapped
 }

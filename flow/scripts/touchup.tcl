@@ -45,7 +45,7 @@ if {$setup >= $setup_margin && $hold >= 0.0} {
 # The partition's setup misses lie on long derivative subtractor paths whose
 # cells the routed repair left largely at LVT and RVT (14 of the worst
 # path's 24 cells, its flops among them).
-swap_failing_paths $setup_margin $slvt_max_share 20
+set swapped [swap_failing_paths $setup_margin $slvt_max_share 20]
 
 # repair slew, hold and setup, in the routed repair's order and margins
 set before [cell_states]
@@ -56,9 +56,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# route only the changed cells' nets and those of their neighbors
+# route only the changed cells' nets and those of their neighbors, with
+# the access points of every swapped, changed or neighboring cell chosen
+# again
 legalize_changes $before 1
-drop_routes [changed_cells $before] changed
+set changed [changed_cells $before]
+clear_access_points [lsort -unique [concat $swapped $changed [cells_beside $changed]]]
+drop_routes $changed changed
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set violations [route_changes $reports/touchup_drc.rpt $route_passes]
