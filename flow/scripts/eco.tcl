@@ -62,7 +62,7 @@ if {$eco_reroute ne "all"} {
       if {$net eq "NULL" || [$net isSpecial]} continue
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        if {[dict exists $before [$cell getName]] && [$cell ni $changed]} {
+        if {[dict exists $before [$cell getName]] && ($cell ni $changed)} {
           dict set reached $cell 1
         }
       }

@@ -3,10 +3,15 @@
 # The routed repair of a level that routes every net again (the partition)
 # sizes its hold buffers for wires that the new route then moves: the
 # partition's first such repair met hold at +5.0 ps before its route and
-# read -20.0 ps at the fast corner in sign-off after it. This stage times
-# the extracted layout again, repairs what it misses and routes only the
-# changed cells' nets. A level that already meets setup and hold passes
-# its layout on unchanged.
+# read -20.0 ps at the fast corner in sign-off after it, on scan paths whose
+# launch and capture clocks the reroute had moved apart. This stage times
+# the extracted layout again, swaps failing setup paths to SLVT and repairs
+# what is left. A level that keeps its other routes (the top) then routes
+# the changed cells' nets; the partition, whose incremental routes stalled
+# (at about 3,500 and at 1,946 violations, the second after 12 passes over
+# 1,208 nets), routes every signal net again and keeps its clock nets'
+# wires, with a wider hold margin. A level that already meets setup and
+# hold passes its layout on unchanged.
 
 set corners {slow fast}
 source flow/scripts/load.tcl
@@ -27,7 +32,10 @@ if {!$eco_repair} {
 
 # Sign-off read the partition's first reroute 13 ps better than the flow
 # did (-52.0 against -65.3 ps), so setup is repaired to a margin of 10 ps.
+# Hold is repaired to twice the routed repair's margin where every signal
+# net is routed again afterwards.
 set setup_margin 10.0
+set hold_margin [expr {$eco_reroute eq "all" ? 2.0 * $eco_hold_margin : $eco_hold_margin}]
 
 annotate_extracted eco
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -52,18 +60,28 @@ set before [cell_states]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# route only the changed cells' nets and those of their neighbors, with
-# the access points of every swapped, changed or neighboring cell chosen
-# again
-legalize_changes $before 1
+# route the changed cells' nets and those of their neighbors, or every
+# signal net, with the access points of every swapped, changed or
+# neighboring cell chosen again
+legalize_changes $before [expr {$eco_reroute ne "all"}]
 set changed [changed_cells $before]
 clear_access_points [lsort -unique [concat $swapped $changed [cells_beside $changed]]]
-drop_routes $changed changed
-global_route -end_incremental -allow_congestion
+if {$eco_reroute eq "all"} {
+  set dropped 0
+  foreach inst [$block getInsts] {
+    incr dropped [drop_cell_routes $inst 0]
+  }
+  puts "touchup: routes of $dropped signal nets dropped, clock nets kept"
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations $congestion_iterations -allow_congestion
+} else {
+  drop_routes $changed changed
+  global_route -end_incremental -allow_congestion
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set violations [route_changes $reports/touchup_drc.rpt $route_passes]
 puts "touchup: $violations violations"
