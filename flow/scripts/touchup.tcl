@@ -69,6 +69,12 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # neighboring cell chosen again
 legalize_changes $before [expr {$eco_reroute ne "all"}]
 set changed [changed_cells $before]
+if {[llength $changed] == 0} {
+  puts "touchup: no cell placed or resized, the routes are kept"
+  save_stage touchup
+  report_final_timing touchup
+  exit
+}
 clear_access_points [lsort -unique [concat $swapped $changed [cells_beside $changed]]]
 if {$eco_reroute eq "all"} {
   set dropped 0
