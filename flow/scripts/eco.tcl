@@ -47,34 +47,16 @@ drop_routes $changed $eco_reroute
 
 # where the other routes are kept, free the cells that the repair's new
 # nets reach
-# The top's first two ECO routes stopped, about 25 minutes into their first
+# The top's first ECO routes stopped, about 25 minutes into their first
 # pass, with DRT-1231 on scan-enable pins of flops that the repair had not
-# touched but whose scan-enable net it had buffered anew; the router then
-# passed each such pin once that cell's other routes were dropped. Every
-# cell with a pin on a new cell's net therefore has its access points
-# chosen again and the routes of its other signal nets dropped.
+# touched but whose scan-enable net it had buffered anew. Every cell with a
+# pin on a new cell's net has its access points chosen again and the
+# routes of its other signal nets dropped. That did not clear the first
+# such pin on the top; the retry, which also drops the cell's clock net
+# and its row neighbors' nets, passed it, and the touch-up frees these
+# cells with their clock nets.
 if {$eco_reroute ne "all"} {
-  set reached [dict create]
-  foreach inst $changed {
-    if {[dict exists $before [$inst getName]]} continue
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {[dict exists $before [$cell getName]] && ($cell ni $changed)} {
-          dict set reached $cell 1
-        }
-      }
-    }
-  }
-  set reached [dict keys $reached]
-  clear_access_points $reached
-  set dropped 0
-  foreach cell $reached {
-    incr dropped [drop_cell_routes $cell 0]
-  }
-  puts "eco: [llength $reached] cells on the new nets, routes of $dropped more nets dropped"
+  free_new_net_cells $before $changed 0
 }
 
 # route the changes

@@ -174,6 +174,34 @@ proc drop_routes {changed mode} {
   return $dropped
 }
 
+# free the cells that a repair's new cells' nets reach: their access
+# points are chosen again and the routes of their signal nets, and of their
+# clock nets with with_clock, are dropped
+proc free_new_net_cells {before changed with_clock} {
+  set reached [dict create]
+  foreach inst $changed {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[dict exists $before [$cell getName]] && ($cell ni $changed)} {
+          dict set reached $cell 1
+        }
+      }
+    }
+  }
+  set reached [dict keys $reached]
+  clear_access_points $reached
+  set dropped 0
+  foreach cell $reached {
+    incr dropped [drop_cell_routes $cell $with_clock]
+  }
+  puts "eco: [llength $reached] cells on the new nets, routes of $dropped more nets dropped"
+  return $reached
+}
+
 # route, dropping the wires around any pin that has lost its access point
 # The router stops with DRT-1231 on an untouched pin that a moved neighbor
 # now blocks. The access points of that cell and its neighbors are chosen

@@ -86,6 +86,10 @@ if {$eco_reroute eq "all"} {
   global_route -congestion_iterations $congestion_iterations -allow_congestion
 } else {
   drop_routes $changed changed
+  # The top's routed repair freed the cells on its new nets without their
+  # clock nets and still stopped twice on DRT-1231 at such cells, each of
+  # which a retry that dropped the clock net as well then passed.
+  free_new_net_cells $before $changed 1
   global_route -end_incremental -allow_congestion
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
