@@ -276,4 +276,44 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      - 5 judged, 25 routing
      - 33,192 cells, 59.5%
+   * - quad touch-ups 1 and 2 (``quad_touchup_1.rst``)
+     - 0f5388a, e4672ba
+     - qlg_quad
+     - touch-up of sign-off 4's layout: SLVT swap, repair, incremental route; stopped at pass 11
+     - -19.4 after the swap, -10.1 after the repair
+     -
+     - +5.1 after the repair
+     - congestion (GRT-0115)
+     - 1,948 routing, stalled
+     - 270 cells swapped, SLVT 16.4%
+   * - quad touch-up 3 (``quad_touchup_1.rst``)
+     - ffd6b25
+     - qlg_quad
+     - touch-up with every signal net routed again, clock wires kept; database lost after its save
+     - -17.4 extracted
+     - -24.9
+     - +7.7 extracted
+     -
+     - 58 routing, writeback beside the VDD strap
+     - 491 hold buffers
+   * - top ECO 5 to 7 (``top_eco_2.rst``)
+     - 0f5388a, e4672ba, ffd6b25
+     - qlg_top
+     - routed repair of top route 4; route stopped on DRT-1231 twice, then at its second pass for time
+     - +0.05 before the route
+     -
+     - +5.0 before the route
+     -
+     - 41,043 after the third attempt's first pass
+     - 338 changed cells
+   * - sign-off 4, top (``top_eco_2.rst``)
+     - f11ce55 layout, no routed repair
+     - qlg_top
+     - whole ``signoff run`` on top route 4's routed layout, finished by the flow's scripts
+     - -74.5 at SS
+     - -114.2
+     - -19.6 at FF
+     - 0
+     - 121 routing left by the router
+     - 20,718 cells placed
 

@@ -10,13 +10,12 @@ The picture shows the whole top at global route (top route 4, commit f11ce55), w
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The partition was judged whole on the current flow (sign-off 4, layout of commit be7ed89): SIGNOFF OPEN, with 23 checks passing and routing, ir, drc, slack and electrical open. The top's last whole run is that of its third route (sign-off 3, layout of commit 7f7faa3, SIGNOFF FAIL). The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs.
+The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF OPEN, with 23 checks passing and routing, ir, drc, slack and electrical open. The top was judged whole on its current structure for the first time (top sign-off 4): top route 4's routed layout (flow of commit f11ce55), finished by the flow's own fill, stream and view scripts outside make, since its routed repair could not be routed. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs of commits 0f5388a to c9d11c4, each named in the table.
 
-Both levels have been rebuilt on the current flow (quad route 3 and top route 4, commit f11ce55, and be7ed89 for the partition's reroute after its repair):
-
-- The partition's constant pipeline bits are gone from the RTL, and the register-by-register comparison with the RTL now passes. Its bench runs the full load that sign-off judges IR at (42.6 mW at TT), its grid has straps over every bank (VDD within 0.4%, VSS at 0.44%), and its clock gates are swapped to ICGx3 SLVT, which took its balanced insertion from 273.9 to 249.6 ps (sign-off reads 241.5 ps of latency and 64.9 ps of skew). It misses setup by 52.0 ps on the derivative subtractors' two stages. The routed repair's incremental route stalled at about 3,500 violations, and the whole reroute that replaced it left 25 violations in one spot of the writeback and hold misses of up to 20.0 ps at FF, since it moved the wires that the repair's hold buffers were chosen for.
-- The top's global route is clean (no overflow, against 4,748 on the run before), once the guide region for the AHB slave, the crossings and the reset control no longer fenced off the first column's gather. Its detailed route ended at 121 violations after twelve passes (2 h 55 min), nearly all M3 shorts to the grid where the channels are densest. The routed repair met setup and hold on the extracted routes, and its incremental route was stopped after two restarts on a pin without access (DRT-1231), so the top has no final layout yet.
-- The clock tree stages estimate 527.2 to 606.6 ps at SS over the registers of both levels (skew 79.3 ps), against the 600 ps and 100 ps limits. Flat timing has not been run on these layouts.
+- A touch-up stage now follows the routed repair at both levels ([runs/quad_touchup_1.rst](runs/quad_touchup_1.rst)). On the partition's sign-off-4 layout, swapping the cells of failing setup paths to their SLVT twins took setup from -52.0 to -19.4 ps with no cell or wire moved (270 cells, SLVT share 16.4%), and a reroute of every signal net with the clock wires kept held hold at +7.7 ps where the previous reroute had lost it (-20.0 ps), with setup at -17.4 ps and 58 router violations, all in the writeback beside a VDD strap (touch-up 3, the flow's own extracted timing). That database was lost after its save, since its script was edited while it ran; its repeat (touch-up 4) had not ended when these figures were written, so the partition has no final layout or sign-off from the touch-up yet.
+- The top's routed repair stopped on pins without an access point (DRT-1231) in each of its runs, always on scan-enable pins in the export gather's south buffers whose nets the repair had buffered; freeing the cells on the repair's new nets without their clock nets did not prevent it, and the third attempt's route was stopped at its second pass for time ([runs/top_eco_2.rst](runs/top_eco_2.rst)). The top therefore has no routed repair: top sign-off 4 reads setup -74.5 ps at SS and hold -19.6 ps at FF, 113 routing violations (87 shorts, one of them joining VDD and VSS), slew up to 1.87 ns at the partitions' gate enable logic and VSS drop 2.03%. Equivalence now passes, and shift mode meets setup.
+- Flat timing of both levels (flat timing 5, on those two sign-off runs): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
+- Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
 
 | Item | State |
 |---|---|
@@ -26,8 +25,8 @@ Both levels have been rebuilt on the current flow (quad route 3 and top route 4,
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | both levels through detailed route and routed repair on the current flow; neither has a final layout on it yet |
-| sign-off | partition SIGNOFF OPEN on the current flow (23 pass); top judged on its third route only |
+| flow | both levels through detailed route on the current flow; the partition's touch-up is being repeated, and the top's routed repair does not route (DRT-1231) |
+| sign-off | partition SIGNOFF OPEN on sign-off 4 (23 pass); top judged whole on top route 4 without its routed repair (top sign-off 4) |
 
 ## Targets
 
@@ -40,19 +39,20 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
 | partition utilization | 54% | 54.5% at the floorplan, 59.5% at sign-off | quad route 3, sign-off 4 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
-| core clock insertion | at most 600 ps | 606.6 ps at SS, estimated at the top's clock tree stage (miss); 730.0 ps in flat timing of the earlier layouts | top route 4, f11ce55; flat timing 2 |
-| core clock skew | at most 100 ps | 79.3 ps at SS and 78.0 ps at FF, estimated; 171.8 ps in flat timing of the earlier layouts | top route 4, f11ce55; flat timing 2 |
-| SLVT cells | at most 28% | partition 10.3% and top 3.2% at placement, before the partition's 61 gates were swapped to SLVT | quad route 3, top route 4, f11ce55 |
+| core clock insertion | at most 600 ps | 608.5 ps at SS in flat timing (miss; 730.0 ps on the earlier layouts); 606.6 ps estimated at the top's clock tree stage | flat timing 5 on sign-off 4 (be7ed89) and top sign-off 4 (f11ce55) |
+| core clock skew | at most 100 ps | 115.8 ps at SS and 106.5 ps at FF in flat timing (miss; 171.8 and 179.9 ps before) | flat timing 5 |
+| SLVT cells | at most 28% | partition 16.4% after the touch-up's swap (10.3% at placement), top 3.2% at placement | touch-up 3, ffd6b25; top route 4, f11ce55 |
 | flops behind clock gates | at least 92% | 94.6% over both levels, earlier layouts | `check-gating-vt`, 8357dd1 and 7f7faa3 |
-| idle power | at most 15% of full load | 1.5% at TT, earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
-| two-quad power | at most 40% of full load | 34.5% at TT, earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
-| static IR drop | 0.4% partition, 2.0% top | partition 0.44% on VSS (miss) and within 0.4% on VDD at 42.6 mW; top 1.88% on its third route | sign-off 4, be7ed89; sign-off 3, 7f7faa3 |
-| IR drop at 1.25 times full load | 3% for both levels | 5.72% on VDD and 5.65% on VSS (miss), earlier layouts | `power-scenarios`, 8357dd1 and 7f7faa3 |
-| setup, partition | no negative slack | -52.0 ps at SS (26 endpoints), -26.1 ps on the earlier layout | sign-off 4, be7ed89 |
-| hold, partition | no negative slack | -3.6 ps at SS, -20.0 ps at FF after the reroute | sign-off 4, be7ed89 |
-| setup and hold, top | no negative slack | -75.7 ps and -19.6 ps on the extracted route, +0.05 ps and +5.0 ps after the routed repair, before its route | top route 4, f11ce55 |
-| routing, partition | no violation | 25 after the reroute (1 after the first route) | sign-off 4, be7ed89 |
-| routing, top | no violation | 121 after the detailed route (10,172 on the third route) | top route 4, f11ce55 |
+| idle power | at most 15% of full load | 4.88% at SS | power run 5, be7ed89 and f11ce55 |
+| two-quad power | at most 40% of full load | 36.64% at SS | power run 5 |
+| SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 5 |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.44% on VSS (miss), VDD within, at 42.6 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 4, be7ed89; top sign-off 4, f11ce55; power run 5 |
+| IR drop at 1.25 times full load | 3% for both levels | 4.37% on VDD and 4.77% on VSS (miss) | power run 5 |
+| setup, partition | no negative slack | -52.0 ps at SS (26 endpoints) in sign-off; -17.4 ps in the flow after the touch-up's swap and reroute | sign-off 4, be7ed89; touch-up 3, ffd6b25 |
+| hold, partition | no negative slack | -20.0 ps at FF in sign-off; +7.7 ps in the flow after the touch-up | sign-off 4, be7ed89; touch-up 3, ffd6b25 |
+| setup and hold, top | no negative slack | -74.5 ps at SS and -19.6 ps at FF, with no routed repair; the repair met +0.05 ps and +5.0 ps before its route, which did not complete | top sign-off 4, f11ce55; top ECO 7, ffd6b25 |
+| routing, partition | no violation | 25 after the reroute in sign-off; 58 after the touch-up's reroute | sign-off 4, be7ed89; touch-up 3, ffd6b25 |
+| routing, top | no violation | 113 in sign-off (121 by the router), 87 shorts | top sign-off 4, f11ce55 |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
 | scan | every chain shifts | 16 top chains through 48 partition chains, 1,945 to 2,040 flops each; shift simulated on the earlier layouts only | `check-scan`, placement logs |
@@ -60,15 +60,15 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 2,593 s with two steps at a time, beside the flow runs (commit 3a7672c; later commits change documents, records and the pending list, and `signoff run --only lock,design` and `--early` pass on the final pending list).
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 1,566 s with two steps at a time, beside the flow runs (commit c9d11c4, the last to change the flow's scripts; later commits change documents, records and the pending list).
 
 The project needs these tools on the path: the `signoff` command, which is the project's sign-off and whose verdict SIGNOFF PASS alone counts as signed off, Yosys with `read_slang`, OpenROAD with its `sta`, KLayout with its Python module, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
 | Target | Does |
 |---|---|
-| `make quad-place`, `quad-cts`, `quad-global-route`, `quad-detail-route`, `quad-eco`, `quad-final` | one stage of the partition and the stages before it |
+| `make quad-place`, `quad-cts`, `quad-global-route`, `quad-detail-route`, `quad-eco`, `quad-touchup`, `quad-final` | one stage of the partition and the stages before it |
 | `make quad-views` | the partition's LEF and its Liberty at SS, TT and FF, each written in a session of its own |
-| `make top-place`, `top-cts`, `top-global-route`, `top-detail-route`, `top-eco`, `top-final` | one stage of the top, against the partition's views |
+| `make top-place`, `top-cts`, `top-global-route`, `top-detail-route`, `top-eco`, `top-touchup`, `top-final` | one stage of the top, against the partition's views |
 | `make signoff` | both levels to GDS with their views, `signoff run` on the partition and then on the top, scan shift, the reset simulation, flat timing, gated flops and SLVT share, the power scenarios and the targets check, ending in one line that says whether every step passed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each mode for both levels, into `build/handoff/`; it fails when a view is missing or empty |
 | `make bench-quad`, `bench-top`, `mutants-quad`, `mutants-top`, `early` | parts of sign-off, each with its own output folder |
@@ -77,7 +77,7 @@ The project needs these tools on the path: the `signoff` command, which is the p
 | `make flat-timing`, `power-scenarios` | flat timing of both levels from sign-off's netlists and parasitics, and the idle and two-quad power with IR maps |
 | `make flat-timing-bad`, `power-scenarios-bad` | the same scripts on damaged inputs, which must fail |
 
-A stage reruns only when the content of its inputs changes. Every tool runs with four threads, and detailed routing with eight, so runs repeat exactly.
+A stage reruns only when the content of its inputs changes. Every tool runs with four threads, and detailed routing with eight, so runs repeat exactly (the partition's touch-ups so far ran on seven routing threads beside the top's runs, and say so in their record). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
 
 ## Layout of the repository
 
