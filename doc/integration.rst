@@ -149,7 +149,7 @@ The latencies of the current layouts come from the clock tree stages, which read
      - 316.0 to 394.0 (skew 78.0)
      - top clock tree stage
 
-The mean arrivals at the port registers of ``core_clk`` and ``fab_clk``, which a neighbour balances to, are given by the top's sign-off, which has not yet been run on these layouts. On the third route it read a port-register spread of 94.4 ps at SS and 98.0 ps at FF against the 62.5 ps that sign-off allows.
+The mean arrivals at the port registers of ``core_clk`` and ``fab_clk``, which a neighbour balances to, are given by the top's sign-off. Top sign-off 4 (top route 4's routed layout without its routed repair) finds the port-register spread within the 62.5 ps that it allows, where the third route read 94.4 ps at SS and 98.0 ps at FF. Flat timing of that layout with the partition's sign-off-4 layout (flat timing 5) reads ``core_clk`` at 492.7 to 608.5 ps over the registers of both levels at SS (skew 115.8 ps) and 331.5 to 438.0 ps at FF (skew 106.5 ps).
 
 Power
 -----
@@ -167,7 +167,7 @@ y \\ x     25   75   125  175  225  275  325  375
 
 The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. Any other bump map must be analyzed again, because the IR figures hold for this one only.
 
-The power and drop figures below were measured on the earlier layouts (the partition's routed repair of sign-off 2 and the top's third route), with the partition's bench at full load. The power scenarios and both levels' sign-off have not been run on the current layouts.
+The power and drop figures below come from the partition's sign-off 4 and the top's sign-off 4 (top route 4 without its routed repair), and from the project's own analysis of the same layouts at SS (power run 5, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
 
 .. list-table::
    :header-rows: 1
@@ -177,23 +177,35 @@ The power and drop figures below were measured on the earlier layouts (the parti
      - Limit
      - Source
    * - partition power over the bench's full-load window, TT
-     - 42.65 mW
+     - 42.6 mW
      -
-     - partition sign-off's power check on the bench's workload run, earlier layout
-   * - partition static drop, VDD and VSS, TT
-     - 0.60% on each rail
+     - sign-off 4, partition
+   * - partition static drop, TT
+     - 0.44% on VSS, VDD within
      - 0.4%
-     - sign-off 2, partition
+     - sign-off 4, partition
    * - top static drop, TT
-     - 1.88%
+     - 2.03% on VSS, VDD within
      - 2.0%
-     - sign-off 3, top
+     - top sign-off 4
+   * - standard-cell power of the whole block at full load, SS (SRAMs counted apart: 72.0 mW)
+     - 170.2 mW
+     -
+     - power run 5
+   * - idle and two-quad power against full load, SS
+     - 4.88% and 36.64%
+     - 15% and 40%
+     - power run 5
+   * - project's own drop at full load, SS: partition, top
+     - 1.38% and 1.52%; 2.12% and 2.30% (VDD, VSS)
+     - 0.4%; 2.0%
+     - power run 5
    * - both levels at 1.25 times full load, SS
-     - 5.72% on VDD, 5.65% on VSS
+     - 4.37% on VDD, 4.77% on VSS
      - 3%
-     - power scenarios, project's own drop analysis
+     - power run 5
 
-The partition's grid has since been redrawn with straps over every bank. Sign-off of the partition on it (sign-off 4) reads 42.6 mW over the full-load window at TT and a static drop of 0.44% on VSS, with VDD within 0.4%.
+Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power and feeds it through the top's grid from the bumps, so the two partition figures differ; both miss 0.4%.
 
 Reset sequence
 --------------
@@ -271,19 +283,25 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - 0.44% on VSS against 0.4% at 42.6 mW
      - sign-off 4, partition
    * - top routing
-     - 121 violations after the detailed route, and the routed repair's route not finished
-     - top route 4
+     - 113 violations in sign-off (121 by the router), 87 shorts, one joining VDD and VSS; no routed repair, whose route stops on DRT-1231
+     - top sign-off 4
+   * - top timing
+     - setup -74.5 ps at SS, hold -19.6 ps at FF; slew up to 1.87 ns at the partitions' gate enable logic
+     - top sign-off 4
+   * - top static drop
+     - 2.03% on VSS against 2.0%
+     - top sign-off 4
    * - core clock insertion
-     - 606.6 ps at SS estimated at the top's clock tree stage, against 600 ps
-     - top route 4
+     - 608.5 ps at SS in flat timing, against 600 ps
+     - flat timing 5
    * - core clock skew
-     - 79.3 ps at SS estimated, against 100 ps, flat timing not yet run
-     - top route 4
+     - 115.8 ps at SS and 106.5 ps at FF in flat timing, against 100 ps
+     - flat timing 5
    * - SRAMs
      - 24 with six partitions, against 32 planned
      -
    * - drop at 1.25 times full load
-     - 5.72% against 3% on the earlier layouts
-     - power scenarios
+     - 4.37% on VDD and 4.77% on VSS against 3%
+     - power run 5
 
-Everything else that sign-off judges at the top (equivalence, routing, DRC, LVS, timing, clocks, slew) was last judged on the third route and is to be judged again on the fourth.
+The top's other open rows of top sign-off 4 (the register comparison with the RTL, DRC, clock slew on the attribute dispatch's credit registers, and the levels check) stand in the project's pending list with their figures.

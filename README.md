@@ -58,6 +58,15 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | scan | every chain shifts | 16 top chains through 48 partition chains, 1,945 to 2,040 flops each; shift simulated on the earlier layouts only | `check-scan`, placement logs |
 | no unknown control output after reset | | none, earlier layouts | `check-reset-x` |
 
+## Power and IR maps
+
+Power run 5 (`make power-scenarios`, standard cells at SS, on the partition's sign-off-4 layout and top route 4's routed layout) gives the block 170.2 mW of standard-cell power at full load, every bank of every partition reading and writing, with the SRAMs counted apart at 72.0 mW; idle reads 4.88% of that and two quads 36.64%, and the SRAM enables of the idle partitions stay at zero. The maps show the project's own static drop at 1.25 times full load (figures in [runs/reports/power_scenarios.txt](runs/reports/power_scenarios.txt)).
+
+| | VDD | VSS |
+|---|---|---|
+| partition (1.72% and 1.90% at 1.25 times full load) | ![partition VDD drop](runs/images/ir_qlg_quad_VDD.png) | ![partition VSS drop](runs/images/ir_qlg_quad_VSS.png) |
+| top (2.65% and 2.87%) | ![top VDD drop](runs/images/ir_qlg_top_VDD.png) | ![top VSS drop](runs/images/ir_qlg_top_VSS.png) |
+
 ## Running it
 
 The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 1,566 s with two steps at a time, beside the flow runs (commit c9d11c4, the last to change the flow's scripts; later commits change documents, records and the pending list).
