@@ -17,17 +17,17 @@ qlg_top,bench_fma_per_cycle,12
 qlg_top,bench_power_from_ns,1088.38
 qlg_top,bench_power_to_ns,4107.12
 qlg_top,bench_quads,6
-qlg_top,cell_area_um2,3451
+qlg_top,cell_area_um2,4152.57
 qlg_top,core_area_um2,78389.4
 qlg_top,die_area_um2,79720.2
-qlg_top,excepted_endpoints,614
-qlg_top,exceptions,10
+qlg_top,excepted_endpoints,674
+qlg_top,exceptions,11
 qlg_top,fma_per_quad_cycle,2
-qlg_top,hold_slack_ns,-0.417581
-qlg_top,max_delays_ns,1.25
+qlg_top,hold_slack_ns,-0.019581
+qlg_top,max_delays_ns,11.25
 qlg_top,period_ns,1.25
-qlg_top,power_mw,241.44
-qlg_top,setup_slack_ns,-0.546191
-qlg_top,synth_cells,14140
-qlg_top,timed_endpoints,22312
-qlg_top,wire_length_um,387450
+qlg_top,power_mw,261.049
+qlg_top,setup_slack_ns,-0.074496
+qlg_top,synth_cells,15938
+qlg_top,timed_endpoints,25952
+qlg_top,wire_length_um,386616

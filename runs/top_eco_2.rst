@@ -37,3 +37,55 @@ Sign-off of top route 4 without its routed repair
 -------------------------------------------------
 
 To judge the top whole on the current structure, top route 4's routed database was finished by the flow's own fill and stream script (``finish.tcl``) and view script (``abstract.tcl``) in a scratch folder, outside make, and the results put where sign-off reads them. It carries the partition's layout of sign-off 4.
+
+The flow's own timing of the finished layout matched the extracted route::
+
+    finish: WNS -75.7 ps, TNS -147.9 ps, hold WNS -19.6 ps
+
+The whole run (``signoff run -j 6 signoff/qlg_top.toml --record``) took 62 minutes beside the partition's touch-up and the CI run, most of it in DRC::
+
+    SIGNOFF FAIL qlg_top (not signed off): 19 passed; failed: equiv, ir; open: rtl, routing, drc, lvs, slack, clocks, electrical, levels
+
+Equivalence failed only on its pending row: it now passes, and the row is removed. IR had no row, since the third route had read 1.88%. The rows were rewritten from this run, and ``signoff run --only lock,equiv,ir`` on them is recorded below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off 3 (third route, ``top_route_3.rst``)
+     - This run
+   * - equiv
+     - 48 partition scan inputs differ
+     - passes
+   * - routing
+     - 9,972 violations, 3,526 shorts
+     - 113 violations (93 M3 shorts, most to VDD and VSS), 87 shorts
+   * - lvs
+     - 75 shorts
+     - 1 short, joining VDD and VSS through ``attr_word[21]`` and a clock net of the operation dispatch
+   * - drc
+     - 1,228 markers judged
+     - 612 of M4.W.3 (M4 width an even multiple of its minimum) on 160 of 800 windows, first at (216.7, 154.8) um
+   * - func setup at SS
+     - -67.3 ps
+     - -74.5 ps, 4 endpoints (third column's export credit to partition 2's gate enable)
+   * - hold at SS, TT, FF
+     - -89.9, -113.8, -132.2 ps
+     - met, -6.9, -19.6 ps (32 endpoints at FF, operation dispatch to the north broadcast)
+   * - shift setup and hold at SS
+     - -546 ps and -418 ps
+     - setup met; hold met at SS, -19.6 ps at FF
+   * - clocks
+     - port skew 98.0 ps at FF, clock slew 512 ps at TT
+     - port skew within its limit; clock slew 144.4 ps at TT on 35 pins (attribute dispatch credit registers)
+   * - electrical
+     - 768 slew pins at SS, worst 1.90 ns
+     - 306 at SS, worst 1.87 ns at the partitions' gate enable logic
+   * - ir
+     - 1.88%
+     - 2.03% on VSS at partition 1, VDD within
+   * - rtl
+     - 2,005 of 4,730 registers differ
+     - 2,505 of 5,650 registers and 12 partition inputs differ, not read item by item
+
+The slew, hold and clock-slew misses are what the routed repair mends on the extracted routes (its repair met setup and hold before its route). The M4.W.3 markers were not in the third route's reading.
