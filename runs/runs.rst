@@ -314,6 +314,6 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - -114.2
      - -19.6 at FF
      - 0
-     - 121 routing left by the router
+     - 612 judged, 113 routing
      - 20,718 cells placed
 

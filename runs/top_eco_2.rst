@@ -74,7 +74,7 @@ Equivalence failed only on its pending row: it now passes, and the row is remove
      - met, -6.9, -19.6 ps (32 endpoints at FF, operation dispatch to the north broadcast)
    * - shift setup and hold at SS
      - -546 ps and -418 ps
-     - setup met; hold met at SS, -19.6 ps at FF
+     - setup met; hold met at SS, -6.9 ps at TT and -19.6 ps at FF
    * - clocks
      - port skew 98.0 ps at FF, clock slew 512 ps at TT
      - port skew within its limit; clock slew 144.4 ps at TT on 35 pins (attribute dispatch credit registers)
