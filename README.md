@@ -15,6 +15,7 @@ The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF
 - A touch-up stage now follows the routed repair at both levels ([runs/quad_touchup_1.rst](runs/quad_touchup_1.rst)). On the partition's sign-off-4 layout, swapping the cells of failing setup paths to their SLVT twins took setup from -52.0 to -19.4 ps with no cell or wire moved (270 cells, SLVT share 16.4%), and a reroute of every signal net with the clock wires kept held hold at +7.7 ps where the previous reroute had lost it (-20.0 ps), with setup at -17.4 ps and 58 router violations, all in the writeback beside a VDD strap (touch-up 3, the flow's own extracted timing). That database was lost after its save, since its script was edited while it ran; its repeat (touch-up 4) had not ended when these figures were written, so the partition has no final layout or sign-off from the touch-up yet.
 - The top's routed repair stopped on pins without an access point (DRT-1231) in each of its runs, always on scan-enable pins in the export gather's south buffers whose nets the repair had buffered; freeing the cells on the repair's new nets without their clock nets did not prevent it, and the third attempt's route was stopped at its second pass for time ([runs/top_eco_2.rst](runs/top_eco_2.rst)). The top therefore has no routed repair: top sign-off 4 reads setup -74.5 ps at SS and hold -19.6 ps at FF, 113 routing violations (87 shorts, one of them joining VDD and VSS), slew up to 1.87 ns at the partitions' gate enable logic and VSS drop 2.03%. Equivalence now passes, and shift mode meets setup.
 - Flat timing of both levels (flat timing 5, on those two sign-off runs): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
+- The project's targets check (targets 5, on flat timing 5, power run 5 and `check-gating-vt` at placement) passes 7 of its 11 targets and misses insertion at SS, skew at SS and FF, and the drop at 1.25 times full load.
 - Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
 
 | Item | State |
@@ -41,8 +42,8 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
 | core clock insertion | at most 600 ps | 608.5 ps at SS in flat timing (miss; 730.0 ps on the earlier layouts); 606.6 ps estimated at the top's clock tree stage | flat timing 5 on sign-off 4 (be7ed89) and top sign-off 4 (f11ce55) |
 | core clock skew | at most 100 ps | 115.8 ps at SS and 106.5 ps at FF in flat timing (miss; 171.8 and 179.9 ps before) | flat timing 5 |
-| SLVT cells | at most 28% | partition 16.4% after the touch-up's swap (10.3% at placement), top 3.2% at placement | touch-up 3, ffd6b25; top route 4, f11ce55 |
-| flops behind clock gates | at least 92% | 94.6% over both levels, earlier layouts | `check-gating-vt`, 8357dd1 and 7f7faa3 |
+| SLVT cells | at most 28% | 9.5% over both levels at placement (partition 10.3%, top 3.2%); partition 16.4% after the touch-up's swap | `check-gating-vt` 5, f11ce55; touch-up 3, ffd6b25 |
+| flops behind clock gates | at least 92% | 94.7% over both levels at placement (partition 95.0%, top 93.8%) | `check-gating-vt` 5, quad route 3 and top route 4 (f11ce55) |
 | idle power | at most 15% of full load | 4.88% at SS | power run 5, be7ed89 and f11ce55 |
 | two-quad power | at most 40% of full load | 36.64% at SS | power run 5 |
 | SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 5 |
