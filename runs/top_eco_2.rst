@@ -89,3 +89,10 @@ Equivalence failed only on its pending row: it now passes, and the row is remove
      - 2,505 of 5,650 registers and 12 partition inputs differ, not read item by item
 
 The slew, hold and clock-slew misses are what the routed repair mends on the extracted routes (its repair met setup and hold before its route). The M4.W.3 markers were not in the third route's reading.
+
+With the rows as they stand, ``signoff run -j 4 signoff/qlg_top.toml --only lock,equiv,ir`` (its own output folder)::
+
+    PASS  equiv        6 of 6 items passed, 62 s
+    SIGNOFF PARTIAL qlg_top (not signed off): 2 passed; open: ir
+
+The whole run was not repeated for time, so the top's last whole verdict stays SIGNOFF FAIL, on those two rows alone.

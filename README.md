@@ -57,7 +57,7 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
 | scan | every chain shifts | 16 top chains through 48 partition chains, 1,945 to 2,040 flops each, and the partition's 8 chains of 532 to 533, shift exactly as reported on the placed netlists | `check-scan` 5, quad route 3 and top route 4 (f11ce55) |
-| no unknown control output after reset | | none, earlier layouts | `check-reset-x` |
+| no unknown control output after reset | | none: every control output of the top and its partitions is known after reset | `check-reset-x` 5 on the RTL |
 
 ## Power and IR maps
 
