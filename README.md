@@ -10,7 +10,7 @@ The picture shows the whole top at global route (top route 4, commit f11ce55), w
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF OPEN, with 23 checks passing and routing, ir, drc, slack and electrical open. The top was judged whole on its current structure for the first time (top sign-off 4): top route 4's routed layout (flow of commit f11ce55), finished by the flow's own fill, stream and view scripts outside make, since its routed repair could not be routed. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs of commits 0f5388a to c9d11c4, each named in the table.
+The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF OPEN, with 23 checks passing and routing, ir, drc, slack and electrical open. The top was judged whole on its current structure for the first time (top sign-off 4): top route 4's routed layout (flow of commit f11ce55), finished by the flow's own fill, stream and view scripts outside make, since its routed repair could not be routed. Its verdict was SIGNOFF FAIL, on a pending row for equivalence, which now passes, and on IR, which had no row; with both rows rewritten, a run of those two checks alone reads equivalence passing and IR open, and the other open checks are rtl, routing, drc, lvs, slack, clocks, electrical and levels. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs of commits 0f5388a to c9d11c4, each named in the table.
 
 - A touch-up stage now follows the routed repair at both levels ([runs/quad_touchup_1.rst](runs/quad_touchup_1.rst)). On the partition's sign-off-4 layout, swapping the cells of failing setup paths to their SLVT twins took setup from -52.0 to -19.4 ps with no cell or wire moved (270 cells, SLVT share 16.4%), and a reroute of every signal net with the clock wires kept held hold at +7.7 ps where the previous reroute had lost it (-20.0 ps), with setup at -17.4 ps and 58 router violations, all in the writeback beside a VDD strap (touch-up 3, the flow's own extracted timing). That database was lost after its save, since its script was edited while it ran; its repeat (touch-up 4) had not ended when these figures were written, so the partition has no final layout or sign-off from the touch-up yet.
 - The top's routed repair stopped on pins without an access point (DRT-1231) in each of its runs, always on scan-enable pins in the export gather's south buffers whose nets the repair had buffered; freeing the cells on the repair's new nets without their clock nets did not prevent it, and the third attempt's route was stopped at its second pass for time ([runs/top_eco_2.rst](runs/top_eco_2.rst)). The top therefore has no routed repair: top sign-off 4 reads setup -74.5 ps at SS and hold -19.6 ps at FF, 113 routing violations (87 shorts, one of them joining VDD and VSS), slew up to 1.87 ns at the partitions' gate enable logic and VSS drop 2.03%. Equivalence now passes, and shift mode meets setup.
