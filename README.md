@@ -17,6 +17,7 @@ The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF
 - Flat timing of both levels (flat timing 5, on those two sign-off runs): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
 - The project's targets check (targets 5, on flat timing 5, power run 5 and `check-gating-vt` at placement) passes 7 of its 11 targets and misses insertion at SS, skew at SS and FF, and the drop at 1.25 times full load.
 - Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
+- Not run on these layouts: `make handoff`, whose rules build each view from the final stage of make while the top's final layout here came from outside make; the release run, `signoff run --release` and the release notes, since no release was made. The scan shift (`check-scan` 5) passes on both levels' placed netlists, and the reset check (`check-reset-x` 5) on the RTL.
 
 | Item | State |
 |---|---|
