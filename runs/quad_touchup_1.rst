@@ -49,4 +49,55 @@ That database was lost. The stage script had been edited while the run was in pr
 Touch-up 4
 ----------
 
-Touch-up 4 is touch-up 3 repeated on the same inputs, with seven routing threads as before. Its figures are in the run table and in the README once it ends; the stage, the final layout, the views and sign-off of the partition follow it.
+Touch-up 4 repeated touch-up 3 on the same inputs and scripts (commit c9d11c4, whose later changes touch only the top's branch of the stage), with seven routing threads as before, beside the top's sign-off and flat timing. It gave the same figures pass for pass, in 1 h 47 min of routing::
+
+    touchup: 58 violations
+    touchup: WNS -17.4 ps, TNS -24.9 ps, hold WNS 7.7 ps
+
+The final stage (fill, stream, extraction) read the same timing, with 5,783 um2 of cells at 60% of the core::
+
+    finish: WNS -17.4 ps, TNS -24.9 ps, hold WNS 7.7 ps
+
+and the three views were written, one corner a session.
+
+Sign-off 5
+----------
+
+The whole run (``signoff run -j 12 signoff/qlg_quad.toml --record``) took 9 minutes::
+
+    SIGNOFF FAIL qlg_quad (not signed off): 22 passed; failed: lvs; open: routing, ir, drc, slack, electrical
+
+LVS failed on the router's 5 shorts in the writeback, which had no pending row (the reroute before had none); the row is added, and the runs of the open checks with the rows as they stand are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off 4 (``quad_route_3.rst``)
+     - Sign-off 5
+   * - setup at SS
+     - -52.0 ps, 26 endpoints
+     - -17.4 ps, 3 endpoints (tag pipe to subtractor 1's first stage)
+   * - hold
+     - -3.6 ps at SS, -13.1 ps at TT, -20.0 ps at FF
+     - met at every corner
+   * - routing
+     - 25 violations
+     - 58, all in the writeback beside the VDD strap
+   * - lvs
+     - passes
+     - 5 shorts between writeback signal nets
+   * - drc, markers judged
+     - 5
+     - 6 (M4.S.2 four times, M5.S.2 twice), at those violations
+   * - slew over 0.32 ns at SS
+     - 13 pins
+     - 7 pins (worst 0.419 ns)
+   * - static drop
+     - 0.44% on VSS
+     - 0.44% on VSS
+   * - rtl, equiv, clocks
+     - pass
+     - pass
+
+The touch-up closed hold and most of setup. What stays is the writeback's routing spot beside the VDD strap, where each reroute of this layout has left its violations, and the three subtractor paths, which are SLVT throughout.

@@ -316,4 +316,23 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 0
      - 612 judged, 113 routing
      - 20,718 cells placed
-
+   * - quad touch-up 4 (``quad_touchup_1.rst``)
+     - c9d11c4
+     - qlg_quad
+     - touch-up 3 repeated, then final layout and views
+     - -17.4 extracted
+     - -24.9
+     - +7.7 extracted
+     -
+     - 58 routing
+     - 5,783 um^2, 60%
+   * - sign-off 5, partition (``quad_touchup_1.rst``)
+     - c9d11c4 layout
+     - qlg_quad
+     - whole ``signoff run``, SIGNOFF FAIL on its missing lvs row
+     - -17.4 at SS
+     - -24.9
+     - met
+     -
+     - 6 judged, 58 routing
+     - 60%

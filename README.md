@@ -10,11 +10,11 @@ The picture shows the whole top at global route (top route 4, commit f11ce55), w
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF OPEN, with 23 checks passing and routing, ir, drc, slack and electrical open. The top was judged whole on its current structure for the first time (top sign-off 4): top route 4's routed layout (flow of commit f11ce55), finished by the flow's own fill, stream and view scripts outside make, since its routed repair could not be routed. Its verdict was SIGNOFF FAIL, on a pending row for equivalence, which now passes, and on IR, which had no row; with both rows rewritten, a run of those two checks alone reads equivalence passing and IR open, and the other open checks are rtl, routing, drc, lvs, slack, clocks, electrical and levels. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs of commits 0f5388a to c9d11c4, each named in the table.
+The partition's last whole run is sign-off 5 (quad touch-up 4, flow of commit c9d11c4): SIGNOFF FAIL, with 22 checks passing, on LVS, whose 5 shorts had no pending row (added since), and open on routing, ir, drc, slack and electrical; hold now passes at every corner and setup misses by 17.4 ps on 3 endpoints. The top was judged whole on its current structure for the first time (top sign-off 4): top route 4's routed layout (flow of commit f11ce55), finished by the flow's own fill, stream and view scripts outside make, since its routed repair could not be routed. Its verdict was SIGNOFF FAIL, on a pending row for equivalence, which now passes, and on IR, which had no row; with both rows rewritten, a run of those two checks alone reads equivalence passing and IR open, and the other open checks are rtl, routing, drc, lvs, slack, clocks, electrical and levels. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs of commits 0f5388a to c9d11c4, each named in the table.
 
-- A touch-up stage now follows the routed repair at both levels ([runs/quad_touchup_1.rst](runs/quad_touchup_1.rst)). On the partition's sign-off-4 layout, swapping the cells of failing setup paths to their SLVT twins took setup from -52.0 to -19.4 ps with no cell or wire moved (270 cells, SLVT share 16.4%), and a reroute of every signal net with the clock wires kept held hold at +7.7 ps where the previous reroute had lost it (-20.0 ps), with setup at -17.4 ps and 58 router violations, all in the writeback beside a VDD strap (touch-up 3, the flow's own extracted timing). That database was lost after its save, since its script was edited while it ran; its repeat (touch-up 4) had not ended when these figures were written, so the partition has no final layout or sign-off from the touch-up yet.
+- A touch-up stage now follows the routed repair at both levels ([runs/quad_touchup_1.rst](runs/quad_touchup_1.rst)). On the partition's sign-off-4 layout, swapping the cells of failing setup paths to their SLVT twins took setup from -52.0 to -19.4 ps with no cell or wire moved (270 cells, SLVT share 16.4%), and a reroute of every signal net with the clock wires kept held hold at +7.7 ps where the previous reroute had lost it (-20.0 ps), with setup at -17.4 ps and 58 router violations, all in the writeback beside a VDD strap (touch-up 3, the flow's own extracted timing). That database was lost after its save, since its script was edited while it ran; its repeat (touch-up 4) gave the same figures, and sign-off 5 of its final layout reads them too: setup -17.4 ps at SS, hold met, 58 routing violations with 5 shorts in that one spot, slew over the limit on 7 pins, VSS drop 0.44%.
 - The top's routed repair stopped on pins without an access point (DRT-1231) in each of its runs, always on scan-enable pins in the export gather's south buffers whose nets the repair had buffered; freeing the cells on the repair's new nets without their clock nets did not prevent it, and the third attempt's route was stopped at its second pass for time ([runs/top_eco_2.rst](runs/top_eco_2.rst)). The top therefore has no routed repair: top sign-off 4 reads setup -74.5 ps at SS and hold -19.6 ps at FF, 113 routing violations (87 shorts, one of them joining VDD and VSS), slew up to 1.87 ns at the partitions' gate enable logic and VSS drop 2.03%. Equivalence now passes, and shift mode meets setup.
-- Flat timing of both levels (flat timing 5, on those two sign-off runs): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
+- Flat timing of both levels (flat timing 5, on the partition's sign-off 4 and top sign-off 4): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
 - The project's targets check (targets 5, on flat timing 5, power run 5 and `check-gating-vt` at placement) passes 7 of its 11 targets and misses insertion at SS, skew at SS and FF, and the drop at 1.25 times full load.
 - Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
 - Not run on these layouts: `make handoff`, whose rules build each view from the final stage of make while the top's final layout here came from outside make; the release run, `signoff run --release` and the release notes, since no release was made. The scan shift (`check-scan` 5) passes on both levels' placed netlists, and the reset check (`check-reset-x` 5) on the RTL.
@@ -27,8 +27,8 @@ The partition's last whole run is sign-off 4 (layout of commit be7ed89): SIGNOFF
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | both levels through detailed route on the current flow; the partition's touch-up is being repeated, and the top's routed repair does not route (DRT-1231) |
-| sign-off | partition SIGNOFF OPEN on sign-off 4 (23 pass); top judged whole on top route 4 without its routed repair (top sign-off 4) |
+| flow | both levels through detailed route on the current flow; the partition through its touch-up to its final layout and views; the top's routed repair does not route (DRT-1231) |
+| sign-off | partition SIGNOFF FAIL on its LVS row, since added (sign-off 5, 22 pass); top judged whole on top route 4 without its routed repair (top sign-off 4) |
 
 ## Targets
 
@@ -39,7 +39,7 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | throughput | 2 FMAs per quad per cycle | 2.0 (12 per cycle, 6 quads) | bench `workload`, CI of 4534c8b |
 | read to FMA result written | 9 cycles | 9: a dependent chain runs at exactly one operation per 10 cycles | bench `latency`, CI of 4534c8b |
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
-| partition utilization | 54% | 54.5% at the floorplan, 59.5% at sign-off | quad route 3, sign-off 4 |
+| partition utilization | 54% | 54.5% at the floorplan, 60% at sign-off | quad route 3, sign-off 5 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
 | core clock insertion | at most 600 ps | 608.5 ps at SS in flat timing (miss; 730.0 ps on the earlier layouts); 606.6 ps estimated at the top's clock tree stage | flat timing 5 on sign-off 4 (be7ed89) and top sign-off 4 (f11ce55) |
 | core clock skew | at most 100 ps | 115.8 ps at SS and 106.5 ps at FF in flat timing (miss; 171.8 and 179.9 ps before) | flat timing 5 |
@@ -48,12 +48,12 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | idle power | at most 15% of full load | 4.88% at SS | power run 5, be7ed89 and f11ce55 |
 | two-quad power | at most 40% of full load | 36.64% at SS | power run 5 |
 | SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 5 |
-| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.44% on VSS (miss), VDD within, at 42.6 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 4, be7ed89; top sign-off 4, f11ce55; power run 5 |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.44% on VSS (miss, sign-off 5), VDD within, at 42.6 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 4, be7ed89; top sign-off 4, f11ce55; power run 5 |
 | IR drop at 1.25 times full load | 3% for both levels | 4.37% on VDD and 4.77% on VSS (miss) | power run 5 |
-| setup, partition | no negative slack | -52.0 ps at SS (26 endpoints) in sign-off; -17.4 ps in the flow after the touch-up's swap and reroute | sign-off 4, be7ed89; touch-up 3, ffd6b25 |
-| hold, partition | no negative slack | -20.0 ps at FF in sign-off; +7.7 ps in the flow after the touch-up | sign-off 4, be7ed89; touch-up 3, ffd6b25 |
+| setup, partition | no negative slack | -17.4 ps at SS (3 endpoints; -52.0 ps before the touch-up) | sign-off 5, c9d11c4 |
+| hold, partition | no negative slack | met at every corner (-20.0 ps at FF before the touch-up) | sign-off 5, c9d11c4 |
 | setup and hold, top | no negative slack | -74.5 ps at SS and -19.6 ps at FF, with no routed repair; the repair met +0.05 ps and +5.0 ps before its route, which did not complete | top sign-off 4, f11ce55; top ECO 7, ffd6b25 |
-| routing, partition | no violation | 25 after the reroute in sign-off; 58 after the touch-up's reroute | sign-off 4, be7ed89; touch-up 3, ffd6b25 |
+| routing, partition | no violation | 58, with 5 shorts, in the writeback beside a VDD strap (25 before the touch-up) | sign-off 5, c9d11c4 |
 | routing, top | no violation | 113 in sign-off (121 by the router), 87 shorts | top sign-off 4, f11ce55 |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
