@@ -67,7 +67,11 @@ The whole run (``signoff run -j 12 signoff/qlg_quad.toml --record``) took 9 minu
 
     SIGNOFF FAIL qlg_quad (not signed off): 22 passed; failed: lvs; open: routing, ir, drc, slack, electrical
 
-LVS failed on the router's 5 shorts in the writeback, which had no pending row (the reroute before had none); the row is added, and the runs of the open checks with the rows as they stand are below.
+LVS failed on the router's 5 shorts in the writeback, which had no pending row (the reroute before had none); the row is added. With the rows as they stand, ``signoff run -j 8 signoff/qlg_quad.toml --only lock,lvs,routing,drc,slack,electrical,ir`` (its own output folder) reads::
+
+    SIGNOFF PARTIAL qlg_quad (not signed off): 1 passed; open: routing, ir, drc, lvs, slack, electrical
+
+The whole run was not repeated for time.
 
 .. list-table::
    :header-rows: 1
