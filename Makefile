@@ -26,8 +26,8 @@ TOP_FLOW := $(TOP_SETTINGS) flow/scripts/load.tcl constraints/qlg_top.sdc
 .PHONY: all ci ci-flow early check-floorplan bench-quad bench-top mutants-quad mutants-top clean FORCE
 .PHONY: synth floorplan pdn place
 .PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-views
-.PHONY: quad-cts quad-global-route quad-detail-route quad-eco quad-touchup quad-final
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-touchup top-final top-views
+.PHONY: quad-cts quad-global-route quad-detail-route quad-eco quad-touchup quad-fix quad-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-detail-route top-eco top-touchup top-fix top-final top-views
 .PHONY: signoff signoff-quad signoff-top
 
 all: place
@@ -48,6 +48,7 @@ quad-global-route: $(QUAD)/grt.odb
 quad-detail-route: $(QUAD)/routed.odb
 quad-eco: $(QUAD)/eco.odb
 quad-touchup: $(QUAD)/touchup.odb
+quad-fix: $(QUAD)/fix.odb
 quad-final: $(QUAD)/final.odb
 
 top-synth: $(TOP)/synth.v
@@ -59,6 +60,7 @@ top-global-route: $(TOP)/grt.odb
 top-detail-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
 top-touchup: $(TOP)/touchup.odb
+top-fix: $(TOP)/fix.odb
 top-final: $(TOP)/final.odb
 
 # stage input digests
@@ -150,7 +152,11 @@ $(QUAD)/touchup.digest: $(QUAD)/eco.odb $(QUAD_FLOW) flow/scripts/touchup.tcl fl
 $(QUAD)/touchup.odb: $(QUAD)/touchup.digest
 	$(call openroad_stage,qlg_quad,touchup,$(ROUTE_THREADS))
 
-$(QUAD)/final.digest: $(QUAD)/touchup.odb $(QUAD_FLOW) flow/scripts/finish.tcl
+$(QUAD)/fix.digest: $(QUAD)/touchup.odb $(QUAD_FLOW) flow/scripts/fix.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
+$(QUAD)/fix.odb: $(QUAD)/fix.digest
+	$(call openroad_stage,qlg_quad,fix,$(ROUTE_THREADS))
+
+$(QUAD)/final.digest: $(QUAD)/fix.odb $(QUAD_FLOW) flow/scripts/finish.tcl
 $(QUAD)/final.odb: $(QUAD)/final.digest
 	$(call openroad_stage,qlg_quad,finish)
 
@@ -192,7 +198,11 @@ $(TOP)/touchup.digest: $(TOP)/eco.odb $(TOP_FLOW) flow/scripts/touchup.tcl flow/
 $(TOP)/touchup.odb: $(TOP)/touchup.digest
 	$(call openroad_stage,qlg_top,touchup,$(ROUTE_THREADS))
 
-$(TOP)/final.digest: $(TOP)/touchup.odb $(QUAD)/final.gds $(TOP_FLOW) flow/scripts/finish.tcl
+$(TOP)/fix.digest: $(TOP)/touchup.odb $(TOP_FLOW) flow/scripts/fix.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
+$(TOP)/fix.odb: $(TOP)/fix.digest
+	$(call openroad_stage,qlg_top,fix,$(ROUTE_THREADS))
+
+$(TOP)/final.digest: $(TOP)/fix.odb $(QUAD)/final.gds $(TOP_FLOW) flow/scripts/finish.tcl
 $(TOP)/final.odb: $(TOP)/final.digest
 	$(call openroad_stage,qlg_top,finish)
 

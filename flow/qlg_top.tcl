@@ -120,9 +120,18 @@ set grt_capacity_layer M8
 set routing_adjustment 0.08
 set congestion_iterations 20
 set route_passes 12
-# The routed repair fixes hold, slew and setup on the extracted layout.
+# The routed repair fixes hold, slew and setup on the extracted layout,
+# then routes every net again, clock nets too. Its incremental routes of
+# the changed cells' nets stopped in every run (top ECOs 5 to 7) on a pin
+# without an access point (DRT-1231), each 25 to 30 minutes into the first
+# pass, and a stopped attempt leaves its part-routed nets behind; the whole
+# route of the same layout met no such pin. Since the clock wires move
+# too, hold is repaired to 10 ps. The touch-up after it routes only the
+# nets of the cells it changes, freeing the cells on new nets with their
+# clock nets.
 set eco_repair 1
-set eco_reroute changed
-set eco_hold_margin 5.0
+set eco_reroute all
+set eco_hold_margin 10.0
+set touchup_reroute changed
 set eco_slew_margin 10
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

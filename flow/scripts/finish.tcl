@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source flow/scripts/load.tcl
-load_stage touchup
+load_stage fix
 set block [ord::get_db_block]
 
 # fill the empty sites

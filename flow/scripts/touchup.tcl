@@ -24,8 +24,22 @@ set_global_routing_layers
 set block [ord::get_db_block]
 set reports $out/reports
 
+# a layout passed on unchanged carries the routing report of the routed
+# repair, which the routing fix stage reads
+proc pass_route_report {} {
+  global reports
+  foreach name {eco_drc.rpt route_drc.rpt} {
+    if {[file exists $reports/$name]} {
+      file copy -force $reports/$name $reports/touchup_drc.rpt
+      return
+    }
+  }
+  error "touchup: no routing report to pass on"
+}
+
 if {!$eco_repair} {
   puts "touchup: no routed repair at this level"
+  pass_route_report
   save_stage touchup
   exit
 }
@@ -34,8 +48,13 @@ if {!$eco_repair} {
 # did (-52.0 against -65.3 ps), so setup is repaired to a margin of 10 ps.
 # Hold is repaired to twice the routed repair's margin where every signal
 # net is routed again afterwards.
+# A level may route less again here than in its routed repair
+# (touchup_reroute).
+if {![info exists touchup_reroute]} {
+  set touchup_reroute $eco_reroute
+}
 set setup_margin 10.0
-set hold_margin [expr {$eco_reroute eq "all" ? 2.0 * $eco_hold_margin : $eco_hold_margin}]
+set hold_margin [expr {$touchup_reroute eq "all" ? 2.0 * $eco_hold_margin : $eco_hold_margin}]
 
 annotate_extracted eco
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -45,6 +64,7 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/touchup_setup_before.txt
 if {$setup >= $setup_margin && $hold >= 0.0} {
   puts "touchup: setup and hold met, layout passed on unchanged"
+  pass_route_report
   save_stage touchup
   exit
 }
@@ -67,16 +87,17 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # route the changed cells' nets and those of their neighbors, or every
 # signal net, with the access points of every swapped, changed or
 # neighboring cell chosen again
-legalize_changes $before [expr {$eco_reroute ne "all"}]
+legalize_changes $before [expr {$touchup_reroute ne "all"}]
 set changed [changed_cells $before]
 if {[llength $changed] == 0} {
   puts "touchup: no cell placed or resized, the routes are kept"
+  pass_route_report
   save_stage touchup
   report_final_timing touchup
   exit
 }
 clear_access_points [lsort -unique [concat $swapped $changed [cells_beside $changed]]]
-if {$eco_reroute eq "all"} {
+if {$touchup_reroute eq "all"} {
   set dropped 0
   foreach inst [$block getInsts] {
     incr dropped [drop_cell_routes $inst 0]
