@@ -167,7 +167,7 @@ y \\ x     25   75   125  175  225  275  325  375
 
 The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. Any other bump map must be analyzed again, because the IR figures hold for this one only.
 
-The power and drop figures below come from the partition's sign-off 4 and the top's sign-off 4 (top route 4 without its routed repair), and from the project's own analysis of the same layouts at SS (power run 5, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
+The power and drop figures below come from the partition's sign-off 6 and the top's sign-off 5 (the layout of the top's routed repair), and from the project's own analysis at SS of the earlier layouts, the partition's sign-off 4 and top route 4 without its routed repair (power run 5, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
 
 .. list-table::
    :header-rows: 1
@@ -177,17 +177,17 @@ The power and drop figures below come from the partition's sign-off 4 and the to
      - Limit
      - Source
    * - partition power over the bench's full-load window, TT
-     - 42.6 mW
+     - 42.7 mW
      -
-     - sign-off 4, partition
+     - sign-off 6, partition
    * - partition static drop, TT
-     - 0.44% on VSS, VDD within
+     - 0.43% on VSS, VDD within
      - 0.4%
-     - sign-off 4, partition
+     - sign-off 6, partition
    * - top static drop, TT
      - 2.03% on VSS, VDD within
      - 2.0%
-     - top sign-off 4
+     - top sign-off 5
    * - standard-cell power of the whole block at full load, SS (SRAMs counted apart: 72.0 mW)
      - 170.2 mW
      -
@@ -277,20 +277,26 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - Figure
      - Run
    * - partition setup
-     - -52.0 ps at SS on the derivative subtractors, and hold -20.0 ps at FF after the reroute
-     - sign-off 4, partition
+     - -18.2 ps at SS on 3 endpoints of the derivative subtractor, hold met at every corner
+     - sign-off 6, partition
+   * - partition routing
+     - 30 violations with 8 shorts, in one corner of the writeback at a bank's pin edge
+     - sign-off 6, partition
+   * - partition slew
+     - over 0.32 ns on 13 pins at SS (0.363 ns) and 18 at FF
+     - sign-off 6, partition
    * - partition static drop
-     - 0.44% on VSS against 0.4% at 42.6 mW
-     - sign-off 4, partition
+     - 0.43% on VSS against 0.4% at 42.7 mW
+     - sign-off 6, partition
    * - top routing
-     - 113 violations in sign-off (121 by the router), 87 shorts, one joining VDD and VSS; no routed repair, whose route stops on DRT-1231
-     - top sign-off 4
+     - 78 violations in sign-off (83 by the router), 63 shorts, most on M3 against VDD and VSS in the densest parts of the channels
+     - top sign-off 5
    * - top timing
-     - setup -74.5 ps at SS, hold -19.6 ps at FF; slew up to 1.87 ns at the partitions' gate enable logic
-     - top sign-off 4
+     - setup -15.2 ps at SS (1 endpoint), hold -9.5 ps at FF (9 scan paths in the export gather); slew up to 1.77 ns on the unbuffered test_mode net
+     - top sign-off 5
    * - top static drop
      - 2.03% on VSS against 2.0%
-     - top sign-off 4
+     - top sign-off 5
    * - core clock insertion
      - 608.5 ps at SS in flat timing, against 600 ps
      - flat timing 5
@@ -304,4 +310,4 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - 4.37% on VDD and 4.77% on VSS against 3%
      - power run 5
 
-The top's other open rows of top sign-off 4 (the register comparison with the RTL, DRC, clock slew on the attribute dispatch's credit registers, and the levels check) stand in the project's pending list with their figures.
+The top's other open rows of top sign-off 5 (the register comparison with the RTL, DRC inside the partitions, clock slew on the attribute dispatch's credit registers, and the levels check) stand in the project's pending list with their figures.

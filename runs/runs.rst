@@ -336,3 +336,63 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      - 6 judged, 58 routing
      - 60%
+   * - quad fix 1 (``quad_fix_1.rst``)
+     - 0119faa
+     - qlg_quad
+     - routing fix, incremental route of 1,124 nets, stopped after six passes
+     -
+     -
+     -
+     -
+     - 1,375 routing
+     -
+   * - quad fix 2 (``quad_fix_1.rst``)
+     - 0119faa
+     - qlg_quad
+     - routing fix, 188 cells moved, every signal net routed again
+     - -18.2 extracted
+     - -27.7
+     - +7.2 extracted
+     -
+     - 30 routing
+     - 60%
+   * - sign-off 6, partition (``quad_fix_1.rst``)
+     - 0119faa layout
+     - qlg_quad
+     - whole ``signoff run``, SIGNOFF OPEN
+     - -18.2 at SS
+     - -27.7
+     - met
+     -
+     - 4 judged, 30 routing
+     - 60%
+   * - top ECO 8 (``top_eco_3.rst``)
+     - 0119faa
+     - qlg_top
+     - routed repair, every net routed again
+     - -15.2 extracted
+     - -15.2
+     - -9.5 extracted
+     -
+     - 83 routing
+     -
+   * - top touch-up 1 (``top_eco_3.rst``)
+     - 0119faa
+     - qlg_top
+     - SLVT swap and repair, incremental route stopped in its second pass
+     - +12.6 before the route
+     -
+     -
+     -
+     - 9,834 after the first pass
+     -
+   * - top sign-off 5 (``top_eco_3.rst``)
+     - 0119faa layout
+     - qlg_top
+     - whole ``signoff run`` on top ECO 8's layout, finished by the flow's scripts, SIGNOFF OPEN
+     - -15.2 at SS
+     - -15.2
+     - -9.5 at FF
+     -
+     - 612 judged, 78 routing
+     - 79,720 um^2 die

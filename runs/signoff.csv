@@ -6,28 +6,28 @@ qlg_quad,core_area_um2,9634.46
 qlg_quad,die_area_um2,10072.4
 qlg_quad,excepted_endpoints,0
 qlg_quad,exceptions,4
-qlg_quad,hold_slack_ns,0.005265
+qlg_quad,hold_slack_ns,0.004629
 qlg_quad,period_ns,1.25
-qlg_quad,power_mw,42.6417
-qlg_quad,setup_slack_ns,-0.017434
+qlg_quad,power_mw,42.6635
+qlg_quad,setup_slack_ns,-0.018179
 qlg_quad,synth_cells,29304
 qlg_quad,timed_endpoints,18164
-qlg_quad,wire_length_um,213707
+qlg_quad,wire_length_um,215374
 qlg_top,bench_fma_per_cycle,12
 qlg_top,bench_power_from_ns,1088.38
 qlg_top,bench_power_to_ns,4107.12
 qlg_top,bench_quads,6
-qlg_top,cell_area_um2,4152.57
+qlg_top,cell_area_um2,4188.89
 qlg_top,core_area_um2,78389.4
 qlg_top,die_area_um2,79720.2
 qlg_top,excepted_endpoints,674
 qlg_top,exceptions,11
 qlg_top,fma_per_quad_cycle,2
-qlg_top,hold_slack_ns,-0.019581
+qlg_top,hold_slack_ns,-0.009547
 qlg_top,max_delays_ns,11.25
 qlg_top,period_ns,1.25
-qlg_top,power_mw,261.049
-qlg_top,setup_slack_ns,-0.074496
+qlg_top,power_mw,261.447
+qlg_top,setup_slack_ns,-0.015229
 qlg_top,synth_cells,15938
 qlg_top,timed_endpoints,25952
-qlg_top,wire_length_um,386616
+qlg_top,wire_length_um,387093

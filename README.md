@@ -10,10 +10,11 @@ The picture shows the whole top at global route (top route 4, commit f11ce55), w
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The partition's last whole run is sign-off 5 (quad touch-up 4, flow of commit c9d11c4): SIGNOFF FAIL, with 22 checks passing, on LVS, whose 5 shorts had no pending row (added since), and open on routing, ir, drc, slack and electrical; hold now passes at every corner and setup misses by 17.4 ps on 3 endpoints. The top was judged whole on its current structure for the first time (top sign-off 4): top route 4's routed layout (flow of commit f11ce55), finished by the flow's own fill, stream and view scripts outside make, since its routed repair could not be routed. Its verdict was SIGNOFF FAIL, on a pending row for equivalence, which now passes, and on IR, which had no row; with both rows rewritten, a run of those two checks alone reads equivalence passing and IR open, and the other open checks are rtl, routing, drc, lvs, slack, clocks, electrical and levels. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs of commits 0f5388a to c9d11c4, each named in the table.
+The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa): SIGNOFF OPEN, with 22 checks passing and six open, each on its pending row. Routing, LVS and DRC are open on the router's last 30 violations, all in one corner of the writeback at a bank's pin edge; setup misses by 18.2 ps on 3 endpoints while hold passes at every corner; slew is over the limit on 13 pins at SS; the drop on VSS is 0.43% against 0.4%. The top's last whole run is top sign-off 5, on the layout of its routed repair (top ECO 8, flow of commit 0119faa), which the flow's own fill, stream and view scripts finished outside make, since the touch-up after it was stopped for time. Its verdict is SIGNOFF OPEN, with 20 checks passing and nine open, each on its pending row (rtl, routing, ir, drc, lvs, slack, clocks, electrical and levels); top sign-off 4, on the route that this repair started from, had failed on two rows that did not match. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs that the table names.
 
-- A touch-up stage now follows the routed repair at both levels ([runs/quad_touchup_1.rst](runs/quad_touchup_1.rst)). On the partition's sign-off-4 layout, swapping the cells of failing setup paths to their SLVT twins took setup from -52.0 to -19.4 ps with no cell or wire moved (270 cells, SLVT share 16.4%), and a reroute of every signal net with the clock wires kept held hold at +7.7 ps where the previous reroute had lost it (-20.0 ps), with setup at -17.4 ps and 58 router violations, all in the writeback beside a VDD strap (touch-up 3, the flow's own extracted timing). That database was lost after its save, since its script was edited while it ran; its repeat (touch-up 4) gave the same figures, and sign-off 5 of its final layout reads them too: setup -17.4 ps at SS, hold met, 58 routing violations with 5 shorts in that one spot, slew over the limit on 7 pins, VSS drop 0.44%.
-- The top's routed repair stopped on pins without an access point (DRT-1231) in each of its runs, always on scan-enable pins in the export gather's south buffers whose nets the repair had buffered; freeing the cells on the repair's new nets without their clock nets did not prevent it, and the third attempt's route was stopped at its second pass for time ([runs/top_eco_2.rst](runs/top_eco_2.rst)). The top therefore has no routed repair: top sign-off 4 reads setup -74.5 ps at SS and hold -19.6 ps at FF, 113 routing violations (87 shorts, one of them joining VDD and VSS), slew up to 1.87 ns at the partitions' gate enable logic and VSS drop 2.03%. Equivalence now passes, and shift mode meets setup.
+- A routing fix stage now follows the touch-up at both levels ([runs/quad_fix_1.rst](runs/quad_fix_1.rst)). It moves the cells under the router's last violations, each with two free sites on either side, and routes their nets again (every signal net on the partition, whose incremental routes stall). On the partition it took the violations from 58 to 30, but they stay in the same corner between the two lower banks, at the pin edge of the second, where the placement puts the writeback's cells at 90 to 104% of the rows. The cause lies in placement.
+- The top's routed repair now routes every net again, since each of its incremental routes had stopped on a pin without an access point (DRT-1231) ([runs/top_eco_3.rst](runs/top_eco_3.rst)). Its whole route (2 h 19 min) ended with 83 violations, against 121 for the route it repaired. Sign-off reads setup -15.2 ps at SS on 1 endpoint (was -74.5 ps), hold -9.5 ps at FF on 9 endpoints (was -19.6 ps) and slew over the limit on 37 pins at SS (was 306). The worst slew (1.77 ns) is on the `test_mode` port's net, which runs unbuffered to the six partitions and their gate controls, since the flow holds it constant and so never repairs it; the clock slew miss (128 ps at TT on 38 pins) is a leaf net of the top's register tree whose sinks spread over 51 by 93 um. The touch-up after the repair passed its first pass without DRT-1231 and was stopped in its second.
+- The top's register comparison with the RTL was read point by point. Every one of its 2,505 unproved registers reads one of 30 netlist registers that the comparison could not pair with the RTL, chiefly 14 copies of the two-entry buffers' read pointers that synthesis made when it folded each pointer into its array's read port. A random simulation of the RTL against the final netlist found no difference. The fix is at synthesis (no read-port register merging and no state recoding at the top), and it takes effect at the top's next build.
 - Flat timing of both levels (flat timing 5, on the partition's sign-off 4 and top sign-off 4): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
 - The project's targets check (targets 5, on flat timing 5, power run 5 and `check-gating-vt` at placement) passes 7 of its 11 targets and misses insertion at SS, skew at SS and FF, and the drop at 1.25 times full load.
 - Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
@@ -27,8 +28,8 @@ The partition's last whole run is sign-off 5 (quad touch-up 4, flow of commit c9
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | both levels through detailed route on the current flow; the partition through its touch-up to its final layout and views; the top's routed repair does not route (DRT-1231) |
-| sign-off | partition SIGNOFF FAIL on its LVS row, since added (sign-off 5, 22 pass); top judged whole on top route 4 without its routed repair (top sign-off 4) |
+| flow | both levels to their final layouts; the partition through its routing fix and views by make; the top's routed repair now routes, and its layout was finished outside make since its touch-up was stopped for time |
+| sign-off | partition SIGNOFF OPEN (sign-off 6, 22 pass, six rows open); top SIGNOFF OPEN, 20 pass, nine rows open (top sign-off 5, on its routed repair) |
 
 ## Targets
 
@@ -39,7 +40,7 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | throughput | 2 FMAs per quad per cycle | 2.0 (12 per cycle, 6 quads) | bench `workload`, CI of 4534c8b |
 | read to FMA result written | 9 cycles | 9: a dependent chain runs at exactly one operation per 10 cycles | bench `latency`, CI of 4534c8b |
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
-| partition utilization | 54% | 54.5% at the floorplan, 60% at sign-off | quad route 3, sign-off 5 |
+| partition utilization | 54% | 54.5% at the floorplan, 60% at sign-off | quad route 3, sign-off 6 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
 | core clock insertion | at most 600 ps | 608.5 ps at SS in flat timing (miss; 730.0 ps on the earlier layouts); 606.6 ps estimated at the top's clock tree stage | flat timing 5 on sign-off 4 (be7ed89) and top sign-off 4 (f11ce55) |
 | core clock skew | at most 100 ps | 115.8 ps at SS and 106.5 ps at FF in flat timing (miss; 171.8 and 179.9 ps before) | flat timing 5 |
@@ -48,13 +49,13 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | idle power | at most 15% of full load | 4.88% at SS | power run 5, be7ed89 and f11ce55 |
 | two-quad power | at most 40% of full load | 36.64% at SS | power run 5 |
 | SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 5 |
-| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.44% on VSS (miss, sign-off 5), VDD within, at 42.6 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 4, be7ed89; top sign-off 4, f11ce55; power run 5 |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.43% on VSS (miss), VDD within, at 42.7 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power on the earlier layouts: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 6, 0119faa; top sign-off 5, 0119faa; power run 5 |
 | IR drop at 1.25 times full load | 3% for both levels | 4.37% on VDD and 4.77% on VSS (miss) | power run 5 |
-| setup, partition | no negative slack | -17.4 ps at SS (3 endpoints; -52.0 ps before the touch-up) | sign-off 5, c9d11c4 |
-| hold, partition | no negative slack | met at every corner (-20.0 ps at FF before the touch-up) | sign-off 5, c9d11c4 |
-| setup and hold, top | no negative slack | -74.5 ps at SS and -19.6 ps at FF, with no routed repair; the repair met +0.05 ps and +5.0 ps before its route, which did not complete | top sign-off 4, f11ce55; top ECO 7, ffd6b25 |
-| routing, partition | no violation | 58, with 5 shorts, in the writeback beside a VDD strap (25 before the touch-up) | sign-off 5, c9d11c4 |
-| routing, top | no violation | 113 in sign-off (121 by the router), 87 shorts | top sign-off 4, f11ce55 |
+| setup, partition | no negative slack | -18.2 ps at SS (3 endpoints; -52.0 ps before the touch-up) | sign-off 6, 0119faa |
+| hold, partition | no negative slack | met at every corner (-20.0 ps at FF before the touch-up) | sign-off 6, 0119faa |
+| setup and hold, top | no negative slack | -15.2 ps at SS (1 endpoint) and -9.5 ps at FF (9 endpoints) after the routed repair (-74.5 and -19.6 ps before it) | top sign-off 5, 0119faa |
+| routing, partition | no violation | 30, with 8 shorts, in one corner of the writeback at a bank's pin edge (58 before the routing fix) | sign-off 6, 0119faa |
+| routing, top | no violation | 78 in sign-off (83 by the router), 63 shorts, most on M3 against VDD and VSS in the densest parts of the channels (113 before the routed repair) | top sign-off 5, 0119faa |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
 | scan | every chain shifts | 16 top chains through 48 partition chains, 1,945 to 2,040 flops each, and the partition's 8 chains of 532 to 533, shift exactly as reported on the placed netlists | `check-scan` 5, quad route 3 and top route 4 (f11ce55) |
@@ -77,9 +78,9 @@ The project needs these tools on the path: the `signoff` command, which is the p
 
 | Target | Does |
 |---|---|
-| `make quad-place`, `quad-cts`, `quad-global-route`, `quad-detail-route`, `quad-eco`, `quad-touchup`, `quad-final` | one stage of the partition and the stages before it |
+| `make quad-place`, `quad-cts`, `quad-global-route`, `quad-detail-route`, `quad-eco`, `quad-touchup`, `quad-fix`, `quad-final` | one stage of the partition and the stages before it |
 | `make quad-views` | the partition's LEF and its Liberty at SS, TT and FF, each written in a session of its own |
-| `make top-place`, `top-cts`, `top-global-route`, `top-detail-route`, `top-eco`, `top-touchup`, `top-final` | one stage of the top, against the partition's views |
+| `make top-place`, `top-cts`, `top-global-route`, `top-detail-route`, `top-eco`, `top-touchup`, `top-fix`, `top-final` | one stage of the top, against the partition's views |
 | `make signoff` | both levels to GDS with their views, `signoff run` on the partition and then on the top, scan shift, the reset simulation, flat timing, gated flops and SLVT share, the power scenarios and the targets check, ending in one line that says whether every step passed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each mode for both levels, into `build/handoff/`; it fails when a view is missing or empty |
 | `make bench-quad`, `bench-top`, `mutants-quad`, `mutants-top`, `early` | parts of sign-off, each with its own output folder |
@@ -88,7 +89,7 @@ The project needs these tools on the path: the `signoff` command, which is the p
 | `make flat-timing`, `power-scenarios` | flat timing of both levels from sign-off's netlists and parasitics, and the idle and two-quad power with IR maps |
 | `make flat-timing-bad`, `power-scenarios-bad` | the same scripts on damaged inputs, which must fail |
 
-A stage reruns only when the content of its inputs changes. Every tool runs with four threads, and detailed routing with eight, so runs repeat exactly (the partition's touch-ups so far ran on seven routing threads beside the top's runs, and say so in their record). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
+A stage reruns only when the content of its inputs changes. Every tool runs with four threads, and detailed routing with eight, so runs repeat exactly (the partition's touch-ups and routing fixes so far ran on six or seven routing threads beside the top's runs, and say so in their record). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
 
 ## Layout of the repository
 
