@@ -23,6 +23,11 @@ set clock_gate_min_flops 4
 set abc_delay_ps 1000
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
+# The two-entry buffers' read pointers stay registers of their own, and the
+# AHB state keeps its RTL encoding. Folded into the read ports, each pointer
+# came back as a second, unnamed register, and with the recoded state these
+# left 2,505 registers unproved in the comparison with the RTL.
+set synth_options {-nordff -nofsm}
 set slvt_max_share 0.28
 
 # floorplan

@@ -61,7 +61,10 @@ foreach pattern $synth_flatten {
 # No -flatten, so every cell stays under its RTL instance. Without abc and
 # without the adder map the hand-written multiplier and prefix adders keep
 # their own structure.
-yosys synth -top $top -run :check -noabc
+if {![info exists synth_options]} {
+  set synth_options {}
+}
+yosys synth -top $top -run :check -noabc {*}$synth_options
 yosys opt_clean -purge
 
 # gate clocks of enabled registers
