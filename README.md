@@ -2,9 +2,9 @@
 
 Castro-QLG is the fragment lane group of a GPU shader core. Its partitions (`qlg_quad`) each hold one 2x2 pixel quad of every warp slot and compute it with two FP32 FMA pipes, four 1R1W register banks, an operand collector and a derivative network. The top (`qlg_top`) broadcasts operations and attributes, gathers export and LOD beats, gates each partition's clock and serves a 32-bit AHB-Lite register port on an asynchronous fabric clock. It is built in ASAP7 for 800 MHz at SS (0.63 V, 100 C), with six partitions (`NUM_QUADS` = 6), 24 SRAMs and about 219,000 cells, on a die of 399.36 x 199.62 um.
 
-![qlg_top at global route, top route 4, grid faint](runs/images/qlg_top_route4_grt.png)
+![qlg_top final layout of top ECO 8, grid faint](runs/images/qlg_top_eco8_final.png)
 
-The picture shows the whole top at global route (top route 4, commit f11ce55), with the six partitions' cells and register-file macros drawn in and the three channels between and around them. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
+The picture shows the whole top's final layout (top ECO 8, commit 0119faa, finished outside make), drawn by `scripts/layout_image.py` with the grid faint: the six partitions with their cells by density and their register-file macros (green), the clock trunk (white) along the center channel to the three column taps, and the clock nets (cyan). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
@@ -15,7 +15,7 @@ The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa
 - A routing fix stage now follows the touch-up at both levels ([runs/quad_fix_1.rst](runs/quad_fix_1.rst)). It moves the cells under the router's last violations, each with two free sites on either side, and routes their nets again (every signal net on the partition, whose incremental routes stall). On the partition it took the violations from 58 to 30, but they stay in the same corner between the two lower banks, at the pin edge of the second, where the placement puts the writeback's cells at 90 to 104% of the rows. The cause lies in placement.
 - The top's routed repair now routes every net again, since each of its incremental routes had stopped on a pin without an access point (DRT-1231) ([runs/top_eco_3.rst](runs/top_eco_3.rst)). Its whole route (2 h 19 min) ended with 83 violations, against 121 for the route it repaired. Sign-off reads setup -15.2 ps at SS on 1 endpoint (was -74.5 ps), hold -9.5 ps at FF on 9 endpoints (was -19.6 ps) and slew over the limit on 37 pins at SS (was 306). The worst slew (1.77 ns) is on the `test_mode` port's net, which runs unbuffered to the six partitions and their gate controls, since the flow holds it constant and so never repairs it; the clock slew miss (128 ps at TT on 38 pins) is a leaf net of the top's register tree whose sinks spread over 51 by 93 um. The touch-up after the repair passed its first pass without DRT-1231 and was stopped in its second.
 - The top's register comparison with the RTL was read point by point. Every one of its 2,505 unproved registers reads one of 30 netlist registers that the comparison could not pair with the RTL, chiefly 14 copies of the two-entry buffers' read pointers that synthesis made when it folded each pointer into its array's read port. A random simulation of the RTL against the final netlist found no difference. The fix is at synthesis (no read-port register merging and no state recoding at the top), and it takes effect at the top's next build.
-- Flat timing of both levels (flat timing 5, on the partition's sign-off 4 and top sign-off 4): core clock insertion 492.7 to 608.5 ps at SS (730.0 ps on the earlier layouts) and skew 115.8 ps at SS and 106.5 ps at FF (171.8 and 179.9 ps before). Setup misses by 118.5 ps at SS on paths from the scan lockup latches into the partitions' scan inputs, and hold by 20.0 ps at FF on the partition's export buffer.
+- Flat timing of both levels (flat timing 6, on the partition's sign-off 6 and top sign-off 5): core clock insertion 504.3 to 617.2 ps at SS (608.5 ps in flat timing 5) and skew 112.9 ps at SS and 106.0 ps at FF. Setup misses by 104.4 ps at SS on 20 endpoints, from the scan lockup latches into the partitions' scan inputs and then on the partitions' own subtractor path, and hold by 9.5 ps at FF on the top's export gather scan paths. The top's routed repair took flat hold at FF from -20.0 ps to -9.5 ps.
 - The project's targets check (targets 5, on flat timing 5, power run 5 and `check-gating-vt` at placement) passes 7 of its 11 targets and misses insertion at SS, skew at SS and FF, and the drop at 1.25 times full load.
 - Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
 - Not run on these layouts: `make handoff`, whose rules build each view from the final stage of make while the top's final layout here came from outside make; the release run, `signoff run --release` and the release notes, since no release was made. The scan shift (`check-scan` 5) passes on both levels' placed netlists, and the reset check (`check-reset-x` 5) on the RTL.
@@ -42,8 +42,8 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
 | partition utilization | 54% | 54.5% at the floorplan, 60% at sign-off | quad route 3, sign-off 6 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
-| core clock insertion | at most 600 ps | 608.5 ps at SS in flat timing (miss; 730.0 ps on the earlier layouts); 606.6 ps estimated at the top's clock tree stage | flat timing 5 on sign-off 4 (be7ed89) and top sign-off 4 (f11ce55) |
-| core clock skew | at most 100 ps | 115.8 ps at SS and 106.5 ps at FF in flat timing (miss; 171.8 and 179.9 ps before) | flat timing 5 |
+| core clock insertion | at most 600 ps | 617.2 ps at SS in flat timing (miss; 608.5 ps in flat timing 5, 730.0 ps on the earlier layouts); 606.6 ps estimated at the top's clock tree stage | flat timing 6 on sign-off 6 and top sign-off 5 (0119faa) |
+| core clock skew | at most 100 ps | 112.9 ps at SS and 106.0 ps at FF in flat timing (miss; 171.8 and 179.9 ps on the earlier layouts) | flat timing 6 |
 | SLVT cells | at most 28% | 9.5% over both levels at placement (partition 10.3%, top 3.2%); partition 16.4% after the touch-up's swap | `check-gating-vt` 5, f11ce55; touch-up 3, ffd6b25 |
 | flops behind clock gates | at least 92% | 94.7% over both levels at placement (partition 95.0%, top 93.8%) | `check-gating-vt` 5, quad route 3 and top route 4 (f11ce55) |
 | idle power | at most 15% of full load | 4.88% at SS | power run 5, be7ed89 and f11ce55 |
