@@ -167,7 +167,7 @@ y \\ x     25   75   125  175  225  275  325  375
 
 The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. Any other bump map must be analyzed again, because the IR figures hold for this one only.
 
-The power and drop figures below come from the partition's sign-off 6 and the top's sign-off 5 (the layout of the top's routed repair), and from the project's own analysis at SS of the earlier layouts, the partition's sign-off 4 and top route 4 without its routed repair (power run 5, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
+The power and drop figures below come from the partition's sign-off 6 and the top's sign-off 5 (the layout of the top's routed repair), and from the project's own analysis at SS of the same layouts (power run 6, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
 
 .. list-table::
    :header-rows: 1
@@ -189,21 +189,21 @@ The power and drop figures below come from the partition's sign-off 6 and the to
      - 2.0%
      - top sign-off 5
    * - standard-cell power of the whole block at full load, SS (SRAMs counted apart: 72.0 mW)
-     - 170.2 mW
+     - 170.8 mW
      -
-     - power run 5
+     - power run 6
    * - idle and two-quad power against full load, SS
-     - 4.88% and 36.64%
+     - 4.97% and 36.70%
      - 15% and 40%
-     - power run 5
+     - power run 6
    * - project's own drop at full load, SS: partition, top
      - 1.38% and 1.52%; 2.12% and 2.30% (VDD, VSS)
      - 0.4%; 2.0%
-     - power run 5
+     - power run 6
    * - both levels at 1.25 times full load, SS
-     - 4.37% on VDD, 4.77% on VSS
+     - 4.38% on VDD, 4.77% on VSS
      - 3%
-     - power run 5
+     - power run 6
 
 Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power and feeds it through the top's grid from the bumps, so the two partition figures differ; both miss 0.4%.
 
@@ -307,7 +307,7 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - 24 with six partitions, against 32 planned
      -
    * - drop at 1.25 times full load
-     - 4.37% on VDD and 4.77% on VSS against 3%
-     - power run 5
+     - 4.38% on VDD and 4.77% on VSS against 3%
+     - power run 6
 
 The top's other open rows of top sign-off 5 (the register comparison with the RTL, DRC inside the partitions, clock slew on the attribute dispatch's credit registers, and the levels check) stand in the project's pending list with their figures.

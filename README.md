@@ -17,7 +17,7 @@ The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa
 - The top's register comparison with the RTL was read point by point. Every one of its 2,505 unproved registers reads one of 30 netlist registers that the comparison could not pair with the RTL, chiefly 14 copies of the two-entry buffers' read pointers that synthesis made when it folded each pointer into its array's read port. A random simulation of the RTL against the final netlist found no difference. The fix is at synthesis (no read-port register merging and no state recoding at the top), and it takes effect at the top's next build.
 - Flat timing of both levels (flat timing 6, on the partition's sign-off 6 and top sign-off 5): core clock insertion 504.3 to 617.2 ps at SS (608.5 ps in flat timing 5) and skew 112.9 ps at SS and 106.0 ps at FF. Setup misses by 104.4 ps at SS on 20 endpoints, from the scan lockup latches into the partitions' scan inputs and then on the partitions' own subtractor path, and hold by 9.5 ps at FF on the top's export gather scan paths. The top's routed repair took flat hold at FF from -20.0 ps to -9.5 ps.
 - The project's targets check (targets 5, on flat timing 5, power run 5 and `check-gating-vt` at placement) passes 7 of its 11 targets and misses insertion at SS, skew at SS and FF, and the drop at 1.25 times full load.
-- Power at SS on the same layouts (power run 5): idle 4.88% and two quads 36.64% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.37% and 4.77% for both levels, against 3%).
+- Power at SS on the partition's sign-off-6 layout and the top's routed repair (power run 6): idle 4.97% and two quads 36.70% of full load, with the SRAM enables of every idle partition at zero. The project's own drop analysis misses at full load on both levels (partition 1.38% on VDD and 1.52% on VSS, top 2.12% and 2.30%) and at 1.25 times full load (4.38% and 4.77% for both levels, against 3%).
 - Not run on these layouts: `make handoff`, whose rules build each view from the final stage of make while the top's final layout here came from outside make; the release run, `signoff run --release` and the release notes, since no release was made. The scan shift (`check-scan` 5) passes on both levels' placed netlists, and the reset check (`check-reset-x` 5) on the RTL.
 
 | Item | State |
@@ -46,11 +46,11 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | core clock skew | at most 100 ps | 112.9 ps at SS and 106.0 ps at FF in flat timing (miss; 171.8 and 179.9 ps on the earlier layouts) | flat timing 6 |
 | SLVT cells | at most 28% | 9.5% over both levels at placement (partition 10.3%, top 3.2%); partition 16.4% after the touch-up's swap | `check-gating-vt` 5, f11ce55; touch-up 3, ffd6b25 |
 | flops behind clock gates | at least 92% | 94.7% over both levels at placement (partition 95.0%, top 93.8%) | `check-gating-vt` 5, quad route 3 and top route 4 (f11ce55) |
-| idle power | at most 15% of full load | 4.88% at SS | power run 5, be7ed89 and f11ce55 |
-| two-quad power | at most 40% of full load | 36.64% at SS | power run 5 |
-| SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 5 |
-| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.43% on VSS (miss), VDD within, at 42.7 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power on the earlier layouts: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 6, 0119faa; top sign-off 5, 0119faa; power run 5 |
-| IR drop at 1.25 times full load | 3% for both levels | 4.37% on VDD and 4.77% on VSS (miss) | power run 5 |
+| idle power | at most 15% of full load | 4.97% at SS | power run 6, 0119faa |
+| two-quad power | at most 40% of full load | 36.70% at SS | power run 6, 0119faa |
+| SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 6, 0119faa |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.43% on VSS (miss), VDD within, at 42.7 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power on the same layouts: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 6, 0119faa; top sign-off 5, 0119faa; power run 6 |
+| IR drop at 1.25 times full load | 3% for both levels | 4.38% on VDD and 4.77% on VSS (miss) | power run 6, 0119faa |
 | setup, partition | no negative slack | -18.2 ps at SS (3 endpoints; -52.0 ps before the touch-up) | sign-off 6, 0119faa |
 | hold, partition | no negative slack | met at every corner (-20.0 ps at FF before the touch-up) | sign-off 6, 0119faa |
 | setup and hold, top | no negative slack | -15.2 ps at SS (1 endpoint) and -9.5 ps at FF (9 endpoints) after the routed repair (-74.5 and -19.6 ps before it) | top sign-off 5, 0119faa |
@@ -63,16 +63,16 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 
 ## Power and IR maps
 
-Power run 5 (`make power-scenarios`, standard cells at SS, on the partition's sign-off-4 layout and top route 4's routed layout) gives the block 170.2 mW of standard-cell power at full load, every bank of every partition reading and writing, with the SRAMs counted apart at 72.0 mW; idle reads 4.88% of that and two quads 36.64%, and the SRAM enables of the idle partitions stay at zero. The maps show the project's own static drop at 1.25 times full load (figures in [runs/reports/power_scenarios.txt](runs/reports/power_scenarios.txt)).
+Power run 6 (`make power-scenarios`, standard cells at SS, on the partition's sign-off-6 layout and the top's routed repair, both of the flow of 0119faa) gives the block 170.8 mW of standard-cell power at full load, every bank of every partition reading and writing, with the SRAMs counted apart at 72.0 mW; idle reads 4.97% of that and two quads 36.70%, and the SRAM enables of the idle partitions stay at zero. The maps show the project's own static drop at 1.25 times full load (figures in [runs/reports/power_scenarios.txt](runs/reports/power_scenarios.txt)).
 
 | | VDD | VSS |
 |---|---|---|
 | partition (1.72% and 1.90% at 1.25 times full load) | ![partition VDD drop](runs/images/ir_qlg_quad_VDD.png) | ![partition VSS drop](runs/images/ir_qlg_quad_VSS.png) |
-| top (2.65% and 2.87%) | ![top VDD drop](runs/images/ir_qlg_top_VDD.png) | ![top VSS drop](runs/images/ir_qlg_top_VSS.png) |
+| top (2.65% and 2.88%) | ![top VDD drop](runs/images/ir_qlg_top_VDD.png) | ![top VSS drop](runs/images/ir_qlg_top_VSS.png) |
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 1,566 s with two steps at a time, beside the flow runs (commit c9d11c4, the last to change the flow's scripts; later commits change documents, records and the pending list).
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench` and `--only mutants` on both levels, the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. On this machine a run from a clean clone with an empty HOME passed all seven steps in 1,710 s with two steps at a time, beside the flow runs (commit 4cbacb2).
 
 The project needs these tools on the path: the `signoff` command, which is the project's sign-off and whose verdict SIGNOFF PASS alone counts as signed off, Yosys with `read_slang`, OpenROAD with its `sta`, KLayout with its Python module, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
