@@ -118,7 +118,10 @@ set balance_on_routes 1
 set routing_adjustment 0.25
 set route_passes 24
 set eco_hold_margin 5.0
-set eco_slew_margin 10
+# With a margin of 10% the routed repair left slew over 0.32 ns on 13
+# pins at SS in sign-off 6 (0.363 ns at worst), after the routing fix had
+# moved cells and rerouted every net.
+set eco_slew_margin 20
 # The routed layout is repaired by the ECO stage: slew, hold (-16.5 ps at
 # FF on the first route) and setup (-35.7 ps at SS), and the router then
 # reroutes the changed nets and the two violations left by detailed routing.

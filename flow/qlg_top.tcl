@@ -86,6 +86,9 @@ set placement_channels {
 # The west channel's 130 um2 of cells fill about a third of its first 36 um.
 set west_channel_length 36.0
 set repair_setup 1
+# The flow holds test_mode low, so its net gets its buffers in a repair of
+# its own.
+set held_ports {test_mode 0}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set scan_chains 16
@@ -101,7 +104,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin 10.0
 set setup_margin 0.0
-set clock_tree_options {}
+# Leaf clusters of the top's register tree spread over up to 51 by 93 um,
+# and their nets reached 128 ps of slew against the clock slew limit of
+# 60 ps at the typical corner.
+set clock_tree_options {-sink_clustering_size 16 -sink_clustering_max_diameter 30}
 # The trunk runs from the south-west corner to the center channel and along
 # it to the three column taps, with a buffer every 130 um.
 set trunk_buffer BUFx16f_ASAP7_75t_SL

@@ -56,6 +56,57 @@ if {$level_kind eq "partition"} {
 }
 pdngen
 
+# draw the banks' supply bars
+# The SRAM has no layout of its own, so in the GDS each via from a bank's
+# M5 straps stands on a bare M4 patch the strap's width by the bar's
+# 0.096 um height, and the deck's M4.W.3 rule (a vertical width an even
+# multiple of the minimum) marked 612 such patches in top sign-off 5. Each
+# bar is drawn on its own net, exactly over the macro's pin shape, so the
+# vias' patches merge into bars that run the macro's width.
+if {$level_kind eq "partition"} {
+  set bars 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+      error "pdn: [$inst getName] stands in $orient, and the bars are drawn for R0 and MY only"
+    }
+    foreach name {VDD VSS} {
+      set iterm [$inst findITerm $name]
+      set net [$iterm getNet]
+      set wire [odb::dbSWire_create $net ROUTED]
+      set x_low {}
+      set x_high {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
+          if {$orient eq "R0"} {
+            set x0 [expr {[$box xMin] + [$shape xMin]}]
+            set x1 [expr {[$box xMin] + [$shape xMax]}]
+          } else {
+            set x0 [expr {[$box xMax] - [$shape xMax]}]
+            set x1 [expr {[$box xMax] - [$shape xMin]}]
+          }
+          set y0 [expr {[$box yMin] + [$shape yMin]}]
+          set y1 [expr {[$box yMin] + [$shape yMax]}]
+          odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+          lappend x_low $x0
+          lappend x_high $x1
+          incr bars
+        }
+      }
+      # the drawn bars must lie where the database puts the pin
+      set pin [$iterm getBBox]
+      if {[tcl::mathfunc::min {*}$x_low] != [$pin xMin] || [tcl::mathfunc::max {*}$x_high] != [$pin xMax]} {
+        error "pdn: the bars drawn for [$inst getName]/$name miss its pin"
+      }
+    }
+  }
+  puts "pdn: $bars supply bars drawn over the banks"
+}
+
 # list the bump feed points for sign-off
 # Bumps alternate VDD and VSS as a checkerboard. Each is fed along the M9
 # straps of its own rail under its whole landing, one point a strap width,

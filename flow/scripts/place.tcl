@@ -216,6 +216,21 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 
+# repair the nets of ports that the constraints hold constant
+# Neither buffer_ports nor repair_design touches a net under case analysis,
+# and at the top the test_mode port's net reached the six partitions and
+# their gate controls unbuffered, at 1.77 ns of slew. Each such port is
+# freed for one more repair and then held at its value again.
+if {[info exists held_ports] && [llength $held_ports]} {
+  foreach {name value} $held_ports {
+    unset_case_analysis [get_ports $name]
+  }
+  repair_design
+  foreach {name value} $held_ports {
+    set_case_analysis $value [get_ports $name]
+  }
+}
+
 # repair setup
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
