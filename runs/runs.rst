@@ -396,3 +396,23 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      - 612 judged, 78 routing
      - 79,720 um^2 die
+   * - top route 5 (``top_route_5.rst``)
+     - 2f504df and the commit of its record
+     - qlg_top
+     - synthesis without read-port merging, test_mode buffered, register branches split by channel; global route, detailed route started
+     - -37.0 at global route
+     - -37.0
+     - +5.2
+     - 0
+     -
+     - 19,609 cells placed
+   * - quad route 4 (``quad_place_2.rst``)
+     - 2f504df
+     - qlg_quad
+     - supply bars drawn over the banks; rebuilt from the power grid, detailed route started
+     - -102.0 at global route
+     - -2,132.5
+     - -38.1
+     - 18
+     -
+     - 30,144 cells placed

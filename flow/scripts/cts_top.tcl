@@ -148,15 +148,40 @@ foreach partition $partitions pin $partition_pins gate $partition_gates {
 # and one for gates, so that no gated branch runs along the channel from
 # the center. Hung below the tap instead, every sink came one tap stage
 # later, and the balancer moved the whole tree 45 ps later with it.
-set register_nets {}
 set gate_nets {}
 set top_nets {}
 foreach column_x $column_xs tap $taps {
   set column [lsearch $column_xs $column_x]
   set net [add_buffer top_$column $trunk_buffer $center_net $column_x $channel_y]
   lappend top_nets $net
-  lappend register_nets [add_buffer top_registers_$column $trunk_buffer $net $column_x $channel_y]
   lappend gate_nets [add_buffer top_gates_$column $trunk_buffer $net $column_x $channel_y]
+}
+
+# split the top's registers by channel as well
+# The registers of a column lie in the north, center and south channels,
+# and with one tree for them all, leaf nets of five to eleven registers
+# joined two channels 85 to 95 um apart, at 128 ps of clock slew at TT in
+# top sign-off 5. Each channel's registers of a column get a branch of
+# their own, whose buffer stands at their mean height.
+set north_row_bottom [$core yMax]
+set south_row_top [$core yMin]
+foreach partition $partitions {
+  set box [$partition getBBox]
+  if {[um [expr {([$box yMin] + [$box yMax]) / 2}]] > $channel_y} {
+    set north_row_bottom [expr {min($north_row_bottom, [$box yMin])}]
+  } else {
+    set south_row_top [expr {max($south_row_top, [$box yMax])}]
+  }
+}
+proc sink_band {pin} {
+  global north_row_bottom south_row_top
+  lassign [$pin getAvgXY] found x y
+  if {$y >= $north_row_bottom} {
+    return north
+  } elseif {$y <= $south_row_top} {
+    return south
+  }
+  return center
 }
 proc nearest_column {pin} {
   global column_xs
@@ -222,8 +247,26 @@ foreach pin $top_gates {
   [$pin getInst] swapMaster [[ord::get_db] findMaster $top_gate_cell]
 }
 
+set branches {}
 foreach pin $free_sinks {
-  $pin connect [lindex $register_nets [nearest_column $pin]]
+  dict lappend branches "[nearest_column $pin] [sink_band $pin]" $pin
+}
+set register_nets {}
+foreach key [lsort [dict keys $branches]] {
+  lassign $key column band
+  set pins [dict get $branches $key]
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_y [expr {$sum_y + [um $y]}]
+  }
+  set net [add_buffer top_registers_${column}_$band $trunk_buffer [lindex $top_nets $column] \
+    [lindex $column_xs $column] [expr {$sum_y / [llength $pins]}]]
+  lappend register_nets $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  puts [format "cts: %d registers of column %d in the %s channel on their own branch" [llength $pins] $column $band]
 }
 foreach pin $top_gates {
   $pin connect [lindex $gate_nets [nearest_column $pin]]
