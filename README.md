@@ -12,6 +12,7 @@ The design is not signed off, and release 1.0 has not been made. RTL freeze is d
 
 The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa): SIGNOFF OPEN, with 22 checks passing and six open, each on its pending row. Routing, LVS and DRC are open on the router's last 30 violations, all in one corner of the writeback at a bank's pin edge; setup misses by 18.2 ps on 3 endpoints while hold passes at every corner; slew is over the limit on 13 pins at SS; the drop on VSS is 0.43% against 0.4%. The top's last whole run is top sign-off 5, on the layout of its routed repair (top ECO 8, flow of commit 0119faa), which the flow's own fill, stream and view scripts finished outside make, since the touch-up after it was stopped for time. Its verdict is SIGNOFF OPEN, with 20 checks passing and nine open, each on its pending row (rtl, routing, ir, drc, lvs, slack, clocks, electrical and levels); top sign-off 4, on the route that this repair started from, had failed on two rows that did not match. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs that the table names.
 
+- Both levels are being rebuilt with the fixes since those runs, and none of them has been judged by sign-off yet. The top is synthesized without read-port register merging and state recoding (5,660 flops, none unnamed), its placement buffers the `test_mode` net that the flow holds constant, and its register tree has a branch for each channel of each column: at global route (top route 5, [runs/top_route_5.rst](runs/top_route_5.rst)) the latest register is estimated at 579.3 ps at SS (601.9 ps before the split), hold is met and setup misses by 37.0 ps on one endpoint, with no overflow; the register tree's widest leaves still join registers up to 106 by 70 um apart. The partition's grid now draws the register files' M4 supply bars, since the files have no layout and the straps' vias stood on bare M4 patches, which broke M4.W.3 612 times at the top; two placement trials at the writeback corner did not spread it and were not kept ([runs/quad_place_2.rst](runs/quad_place_2.rst)). The detailed routes of both levels were running when these records were written.
 - A routing fix stage now follows the touch-up at both levels ([runs/quad_fix_1.rst](runs/quad_fix_1.rst)). It moves the cells under the router's last violations, each with two free sites on either side, and routes their nets again (every signal net on the partition, whose incremental routes stall). On the partition it took the violations from 58 to 30, but they stay in the same corner between the two lower banks, at the pin edge of the second, where the placement puts the writeback's cells at 90 to 104% of the rows. The cause lies in placement.
 - The top's routed repair now routes every net again, since each of its incremental routes had stopped on a pin without an access point (DRT-1231) ([runs/top_eco_3.rst](runs/top_eco_3.rst)). Its whole route (2 h 19 min) ended with 83 violations, against 121 for the route it repaired. Sign-off reads setup -15.2 ps at SS on 1 endpoint (was -74.5 ps), hold -9.5 ps at FF on 9 endpoints (was -19.6 ps) and slew over the limit on 37 pins at SS (was 306). The worst slew (1.77 ns) is on the `test_mode` port's net, which runs unbuffered to the six partitions and their gate controls, since the flow holds it constant and so never repairs it; the clock slew miss (128 ps at TT on 38 pins) is a leaf net of the top's register tree whose sinks spread over 51 by 93 um. The touch-up after the repair passed its first pass without DRT-1231 and was stopped in its second.
 - The top's register comparison with the RTL was read point by point. Every one of its 2,505 unproved registers reads one of 30 netlist registers that the comparison could not pair with the RTL, chiefly 14 copies of the two-entry buffers' read pointers that synthesis made when it folded each pointer into its array's read port. A random simulation of the RTL against the final netlist found no difference. The fix is at synthesis (no read-port register merging and no state recoding at the top), and it takes effect at the top's next build.
@@ -28,7 +29,7 @@ The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | both levels to their final layouts; the partition through its routing fix and views by make; the top's routed repair now routes, and its layout was finished outside make since its touch-up was stopped for time |
+| flow | both levels to their final layouts (figures above); both now rebuilding with the fixes of 2f504df and 721db1f, the top from synthesis and the partition from its power grid, through global route and into detailed routing |
 | sign-off | partition SIGNOFF OPEN (sign-off 6, 22 pass, six rows open); top SIGNOFF OPEN, 20 pass, nine rows open (top sign-off 5, on its routed repair) |
 
 ## Targets
