@@ -83,6 +83,13 @@ set placement_regions {
   column {u_collector/* u_bank_*}
   south {u_deriv/* u_writeback/* u_tag_pipe/* u_export_buffer/* u_lod_buffer/* u_status/*}
 }
+# The writeback drives the write ports of all four banks and sits at the
+# south end of the column, beside the pin edge of the south-east bank, where
+# the last routing violations of every route lay (quad route 4: 18, at x 60.7
+# to 66.4 um, y 10.5 to 17.0 um). Padding and a narrower column region
+# spread it by a few percent; a partial blockage held below 40% for global
+# placement took the corner's 6 x 9 um window from 75% to 39% of its area.
+set placement_blockages {{58.0 6.48 70.35 17.5 40}}
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 set scan_chains 8

@@ -416,3 +416,13 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 18
      -
      - 30,144 cells placed
+   * - quad place 3 (``quad_place_3.rst``)
+     - the commit of its record
+     - qlg_quad
+     - strap pair at the column's east edge; partial blockage at the writeback corner; placement
+     - -47.2
+     - -1,261.9
+     -
+     -
+     -
+     - 30,153 cells placed

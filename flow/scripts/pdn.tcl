@@ -18,6 +18,44 @@ if {$level_kind eq "partition"} {
   add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch \
     -offset [expr {[lindex $strap_span 0] + $strap_width / 2}]
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+
+  # a strap pair beside each edge of the bank column
+  # The banks and their halos cut the core's M5 straps, so the rails of the
+  # column between the banks are fed from one side only near each edge. In
+  # sign-off 6 the last pair stood 4.2 um from the column's east edge, where
+  # the drop peaked (0.43% on VSS against 0.4%, at the root clock buffer).
+  # Where an edge lies more than half a pitch beyond the nearest pair, one
+  # more pair stands half a pitch inside it.
+  set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set column_x0 {}
+  set column_x1 {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set edge [expr {[ord::dbu_to_microns [$box xMax]] + [lindex $macro_halo 0]}]
+      if {$column_x0 eq "" || $edge > $column_x0} { set column_x0 $edge }
+    } else {
+      set edge [expr {[ord::dbu_to_microns [$box xMin]] - [lindex $macro_halo 0]}]
+      if {$column_x1 eq "" || $edge < $column_x1} { set column_x1 $edge }
+    }
+  }
+  set pair_width [expr {[lindex $strap_span 1] - [lindex $strap_span 0]}]
+  set first_pair [expr {$core_x0 + [lindex $strap_span 0]}]
+  set west [expr {$first_pair + ceil(($column_x0 - $first_pair) / $strap_pitch) * $strap_pitch}]
+  set east [expr {$first_pair + floor(($column_x1 - $pair_width - $first_pair) / $strap_pitch) * $strap_pitch}]
+  set edge_pairs {}
+  if {$west - $column_x0 > $strap_pitch / 2} {
+    lappend edge_pairs [expr {$west - $strap_pitch / 2}]
+  }
+  if {$column_x1 - ($east + $pair_width) > $strap_pitch / 2} {
+    lappend edge_pairs [expr {$east + $strap_pitch / 2}]
+  }
+  foreach pair $edge_pairs {
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch \
+      -offset [expr {$pair - $core_x0 + $strap_width / 2}] -number_of_straps 1
+    puts [format "pdn: a strap pair at x = %.3f um beside the bank column (%.3f to %.3f um)" $pair $column_x0 $column_x1]
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

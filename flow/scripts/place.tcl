@@ -182,6 +182,20 @@ if {$level_kind eq "top"} {
   }
 }
 
+# thin the cells where the routes to the banks' ports crowd
+# Each partial blockage {x0 y0 x1 y1 max_density} (um, %) holds global
+# placement below its density and is removed before legalization, so that
+# later stages see no blockage.
+if {[info exists placement_blockages]} {
+  foreach blockage $placement_blockages {
+    lassign $blockage x0 y0 x1 y1 max_density
+    set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    set partial [odb::dbBlockage_create $block {*}$box]
+    $partial setMaxDensity $max_density
+    puts "place: cells held below $max_density% in ($x0, $y0) to ($x1, $y1) um for global placement"
+  }
+}
+
 # place cells with the pins still free
 global_placement -skip_io -density $place_density
 
@@ -202,6 +216,9 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 
 # check that every endpoint is constrained
