@@ -1,7 +1,9 @@
 Castro-QLG design review
 ========================
 
-The plan was reviewed twice against the requirements, once before design work and once more from the requirements and the plan alone. A third review took the requirements, the plan and the change that gives every partition its own copy of the broadcast words, spreads the operation and attribute pins along the north edge, and rebuilds the top's clock tree by column. Each row is a fault shown by a failing case, with its fix and the test or run that covers it. A fourth review took the requirements, the plan and the change that keeps the AHB slave, the crossings and the reset control to the center channel's west end. Rows DR-1 to DR-11 come from the first review, R2-1 to R2-4 from the second, R3-1 to R3-7 from the third and R4-1 to R4-3 from the fourth. The bench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
+Each row of the table below is a fault shown by a failing case, with its fix and the test or run that covers it. The testbench runs are those of ``tb/qlg_top_tb.sv`` (``+test=NAME``).
+
+The specification (*Castro-QLG specification*) was reviewed twice against the requirements, once before design work and once more from the requirements and the specification alone. A third review took the requirements, the specification and the change that gives each partition a copy of the broadcast words, spreads the operation and attribute pins along the north edge, and rebuilds the top's clock tree by column. A fourth review took the requirements, the specification and the change that keeps the AHB slave, the crossings and the reset control to the center channel's west end. Rows DR-1 to DR-11 come from the first review, R2-1 to R2-4 from the second, R3-1 to R3-7 from the third and R4-1 to R4-3 from the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -13,17 +15,17 @@ The plan was reviewed twice against the requirements, once before design work an
      - Fix
      - Covered by
    * - DR-1
-     - An idle partition with its gate closed and a hold-off of 0 gets a lone EXPORT. The gate passes two edges, the boundary register takes the operation, but ``stat_busy`` is still 0, so the next edge is gated and the operation never reaches the queue. The core hangs.
+     - An idle partition with its gate closed and a hold-off of 0 gets a lone EXPORT. The gate passes two edges, the boundary register takes the operation, but ``stat_busy`` is still 0. The next edge is therefore gated and the operation never reaches the queue. The core hangs.
      - high
      - The gate stays open for 4 cycles after the last operation, beat or credit for the partition leaves the top, and the programmed hold-off adds to that.
      - run ``gating``: hold-off 0, lone operations to idle quads, each must complete
    * - DR-2
      - Thirteen ATTR operations with mask 0xFF, and the interpolator sends all of quad 0's beats first. Quad 0's FIFO fills, the skid blocks behind it, the other quads wait for beats and return no credits, and both ports stop.
      - high
-     - The interface requires every beat of one ATTR operation, quads in any order, before any beat of a later one. The bench asserts the rule on itself.
+     - The interface requires every beat of one ATTR operation, quads in any order, before any beat of a later one. The testbench asserts the rule on its own stimulus.
      - run ``attr_order``: many ATTR operations, quads shuffled within each, all ports busy
    * - DR-3
-     - With every boundary registered, a partition sees its gather stage's ready a cycle late, so a beat is taken twice or dropped. The output skid has the same fault against ``exp_ready`` and ``lod_ready``.
+     - With every boundary registered, a partition sees its gather stage's ready a cycle late, and a beat is then taken twice or dropped. The output skid has the same fault against ``exp_ready`` and ``lod_ready``.
      - high
      - Partitions send on credits into 2-entry buffers in the column stages, and the output skids take the ready straight from the pin.
      - run ``backpressure``: random ready patterns on both ports, every beat once and in each quad's order
@@ -33,12 +35,12 @@ The plan was reviewed twice against the requirements, once before design work an
      - Each domain's reset reaches the other, both ends of every handshake idle while either is in reset, core-side accesses during a core reset end with ERROR, and the fabric side sends every control register again when the core leaves reset.
      - runs ``core_reset`` and ``fabric_reset``: a write during the other domain's reset, read-back after it, an access in the first cycle after each reset
    * - DR-5
-     - FMA B reads R5 five operations after FMA A writes it. An interlock that holds B until A leaves the pipeline makes every dependent pair lose a cycle, so the measured latency becomes 10.
+     - FMA B reads R5 five operations after FMA A writes it. An interlock that holds B until A leaves the pipeline makes every dependent pair lose a cycle, and the measured latency becomes 10.
      - high
-     - The interlock tracks each row up to its own write edge, and the decision for an RD edge is made in the cycle before it.
+     - The interlock tracks each row up to its write edge, and the decision for an RD edge is made in the cycle before it.
      - run ``latency``: a dependent chain at exactly one operation per 10 cycles, no stall at a distance of five
    * - DR-6
-     - DERIV R4 writes banks 0 and 1 at edge 12 and the next FMA, R8, needs bank 0 at 11 and bank 1 at 12, so one issue slot is lost.
+     - DERIV R4 writes banks 0 and 1 at edge 12 and the next FMA, R8, needs bank 0 at 11 and bank 1 at 12. One issue slot is then lost.
      - medium
      - DERIV writes at edge 11 and defers a row whose bank is taken to 12. ATTR beats ride the FMA pipe and write at 9 and 10.
      - run ``latency``: a mixed FMA, DERIV and ATTR stream with no lost slot
@@ -61,9 +63,9 @@ The plan was reviewed twice against the requirements, once before design work an
      - With 12 um gaps the partitions reach the die's ends, and 210 east pins must fit the center channel's 12 um on M4 and M6, beside the gather wires.
      - medium
      - 6 um gaps between partitions free a 9 um strip at each end, and the side pins spread along the whole edge and run vertically on M5 and M7 to the center channel.
-     - top pin placement and ``make check-floorplan`` (pin sides pass); the top's global route is not run yet
+     - top pin placement and ``make check-floorplan`` (pin sides pass). The top's global route is not run yet.
    * - DR-11
-     - The top's 2,600 flops are ungated, so the group reaches 92% only by a point and the top alone has 0%.
+     - The top's 2,600 flops are ungated. The group then reaches 92% only by a point, and the top alone has 0%.
      - medium
      - The top's skids, broadcast registers, gather stages and AHB registers load through clock gates on their load enables.
      - ``make check-gating-vt``: 92.8% of the top's flops and 94.7% over both levels are gated
@@ -73,7 +75,7 @@ The plan was reviewed twice against the requirements, once before design work an
      - Only the core reset idles the operation, attribute, export and LOD ports. A fabric reset idles only the crossings and the AHB port.
      - run ``fabric_reset``: traffic through a fabric reset with the readies low and high, every beat once
    * - R2-2
-     - The master starts a write in the first ``fab_clk`` cycle after ``fab_rst_n`` rises, while the synchronized reset still holds the slave. With ``ahb_hreadyout`` at 1 the address phase is taken, ignored, and ends with OKAY, so the write is lost.
+     - The master starts a write in the first ``fab_clk`` cycle after ``fab_rst_n`` rises, while the synchronized reset still holds the slave. With ``ahb_hreadyout`` at 1 the address phase is taken, ignored, and ends with OKAY. The write is lost.
      - high
      - ``ahb_hreadyout`` stays low until the fabric internal reset has ended, and the interconnect holds ``ahb_hready`` low with it.
      - run ``fabric_reset``: a write in the first cycle after the reset ends, then read back
@@ -83,17 +85,17 @@ The plan was reviewed twice against the requirements, once before design work an
      - The rule is to round to 24 bits with an unbounded exponent and then flush a magnitude below 2^-126. The model and the pipes follow it.
      - run ``deriv_lod``: this operand set as a directed case
    * - R2-4
-     - Software sets FORCE_ON, and ``core_rst_n`` falls for 2 ns. A ``core_clk`` edge samples it, but the pulse can fall between two ``fab_clk`` edges, so the fabric side never sees it, never idles its end of the handshakes and never sends FORCE_ON again.
+     - Software sets FORCE_ON, and ``core_rst_n`` falls for 2 ns. A ``core_clk`` edge samples it, but the pulse can fall between two ``fab_clk`` edges. The fabric side then misses it, never idles its end of the handshakes and never sends FORCE_ON again.
      - high
      - Each domain holds its internal reset until the other domain has returned an acknowledgement through a synchronizer, and only then releases the crossings.
      - run ``core_reset``: a one-cycle core reset, then FORCE_ON read back and in effect
    * - R3-1
      - The top's floorplan stage places the spread north pins in a loop whose variable ``x`` is already an array in the floorplan script, so the stage stops with ``can't set "x": variable is array``.
      - high
-     - The loop uses a name of its own (``pin_x``).
+     - The loop uses a separate variable name (``pin_x``).
      - ``make top-pdn`` in ``bash .ci/run``, and ``make check-floorplan`` (pin sides)
    * - R3-2
-     - The top's placement asks a macro's box for its center, which an OpenDB box does not provide, so the stage stops before the channel guides are made.
+     - The top's placement asks a macro's box for its center, which an OpenDB box does not provide. The stage therefore stops before the channel guides are made.
      - high
      - The center is taken from the box's lower and upper edges.
      - ``make top-place``: the log counts the cells kept to the north and south channels (top route 4)
@@ -108,19 +110,19 @@ The plan was reviewed twice against the requirements, once before design work an
      - A top gate whose sinks lie beside more than one column is copied for each further column, and each copy takes its column's sinks.
      - the top's clock tree stage (15 copies) and the ``clocks`` check of sign-off (top route 4)
    * - R3-5
-     - The integration notes still place the operation and attribute pins within 30 um of the north edge's center, the plan still shows one broadcast register per row and the dispatch at the channel's center, and the partition's clock script still says that the SRAMs are clocked one stage ahead.
+     - The integration notes still place the operation and attribute pins within 30 um of the north edge's center, the specification still shows one broadcast register per row and the dispatch at the channel's center, and the partition's clock script still says that the SRAMs are clocked one stage ahead.
      - medium
-     - The integration notes, the plan's tables and clock plan, and the clock script's comments are brought up to the new structure, and the LEF is written again.
+     - The integration notes, the tables and the section "Clock plan" of the specification, and the clock script's comments are brought up to the new structure, and the LEF is written again.
      - ``make top-views`` (pin positions in the LEF against the integration notes)
    * - R3-6
      - Every copy of the operation word holds the quad mask (bits 91:84) and the reserved field (bits 44:32), which no partition reads, so 126 flops carry no function, against 42 with one register per row.
      - low
-     - Open. The partition is a black box to the top's synthesis, so the bits are not removed, and the copies keep the word whole.
-     - listed as a weakness; the flop count is in the top's synthesis report
+     - Open. Because the partition is a black box to the top's synthesis, the bits are not removed, and the copies keep the word whole.
+     - listed as a weakness. The flop count is in the top's synthesis report.
    * - R3-7
      - The change moves the mutant draw, adds 896 flops to the scan chains and the two-quad power, and alters the layouts that every figure comes from.
      - low
-     - Mutants, scan shift, gated flops, the power scenarios and both levels' whole sign-off runs are run again on the new layouts.
+     - Mutants, scan shift, gated flops, the power scenarios and the whole sign-off runs of both levels are run again on the new layouts.
      - the run records of quad route 3 and top route 4, and ``make signoff``
    * - R4-1
      - The west region spans the whole center channel over the first column (x 1.08 to 132.12 um, 1,431 um2), and a placement region also keeps every cell outside its group out of it. The first column's gather stages (1,032 data flops, about 450 um2), the gate controls of quads 0 and 3 and the column's reset copy are then pushed east of the 6 um gap, to the middle column's west end where global routing had overflowed, and all 342 output nets of quads 0 and 3 cross that gap.
@@ -128,12 +130,12 @@ The plan was reviewed twice against the requirements, once before design work an
      - The region ends 36 um from the core's west edge, beside the pins, where its 858 cells (about 130 um2) fill about a third of it.
      - the top's global route (overflow and congestion map, top route 4)
    * - R4-2
-     - The top's channel regions have no fill check, unlike the partition's parts, so a region narrowed too far would be overfilled without a message.
+     - The top's channel regions have no fill check, unlike the partition's parts. A region narrowed too far would therefore be overfilled without a message.
      - low
      - The placement stage sums each channel's cell area and stops when it exceeds the placement density.
      - the top's placement log (fill of each channel, top route 4)
    * - R4-3
-     - The phi coefficient of 1.03 cured the divergence (GPL-0307) that the fenced band caused in the second placement, and leaves its cause in place.
+     - The phi coefficient of 1.03 cured the divergence (GPL-0307) that the fenced band caused in the second placement, but leaves its cause in place.
      - low
      - The placement returns to the default coefficient once the region is narrowed.
      - the top's placement log (convergence, top route 4)

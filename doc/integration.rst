@@ -1,12 +1,12 @@
 Castro-QLG integration notes
 ============================
 
-You place Castro-QLG as one hard block, ``qlg_top``, in the shader core beside the texture and load-store units. Inside it, six quad partitions (``qlg_quad``) stand in two rows of three. Row N holds quads 0 to 2 upright and row S holds quads 3 to 5 mirrored, and three 12 um channels between and around the rows hold the top's dispatch, broadcast and gather logic. Operations and attributes enter on the north edge, export and LOD beats leave on the east edge, and the AHB-Lite register port and the test ports sit on the west edge. The core clock and reset enter at the south-west corner, next to the texture unit. The block is built with ``NUM_QUADS`` = 6 for 800 MHz at SS (0.63 V, 100 C) and needs no parameter at integration.
+You place Castro-QLG as one hard block, ``qlg_top``, in the shader core beside the texture and load-store units. Inside it, six quad partitions (``qlg_quad``) are placed in two rows of three. Row N holds quads 0 to 2 upright and row S holds quads 3 to 5 mirrored, and three 12 um channels between and around the rows hold the top's dispatch, broadcast and gather logic. Operations and attributes enter on the north edge, export and LOD beats leave on the east edge, and the AHB-Lite register port and the test ports sit on the west edge. The core clock and reset enter at the south-west corner, next to the texture unit. The block is built with ``NUM_QUADS`` = 6 for 800 MHz at SS (0.63 V, 100 C) and needs no parameter at integration.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff/qlg_top/`` and ``build/handoff/qlg_quad/`` (``HANDOFF_DIR`` moves them), each file named after its level. Nothing under ``build/`` is committed. The target reruns whatever stage of the flow is out of date, lists every view with its size, and fails if any of the 24 views is missing or empty. You place the top. The partition's views are needed where you look inside it, in flat timing, LVS and gate-level simulation.
+``make handoff`` writes the views of both levels into ``build/handoff/qlg_top/`` and ``build/handoff/qlg_quad/`` (``HANDOFF_DIR`` sets another location), and each file is named after its level. Nothing under ``build/`` is committed. The target reruns whatever stage of the flow is out of date, lists every view with its size, and fails if any of the 24 views is missing or empty. You place the top. The partition's views are needed where you look inside it, in flat timing, LVS and gate-level simulation.
 
 .. list-table::
    :header-rows: 1
@@ -16,13 +16,13 @@ Views
      - Use
    * - layout
      - ``<level>.gds``
-     - streamed with the ASAP7 cells. The top's layout contains the partitions'. The register file's cell is empty, since the kit has no layout for it. Replace it with the register file's own layout.
+     - streamed with the ASAP7 cells. The top's layout contains the partition layouts. The register file's cell is empty because the PDK has no layout for it. Replace it with the layout of the register file.
    * - abstract
      - ``<level>.lef``
      - outline, pins and blockages for placement and routing. Every layer that the block uses is blocked over the whole outline.
    * - timing
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one timing model per corner, each written in a session of its own. Every arc includes the clock tree's insertion, which the view also gives as its minimum and maximum clock tree path. Do not add it again as clock latency.
+     - one timing model per corner, each written by a separate run of the timing tool. Every arc includes the clock tree's insertion, which the view also gives as its minimum and maximum clock tree path. Do not add it again as clock latency.
    * - netlist
      - ``<level>.v``
      - routed netlist for timing and gate-level simulation (with ``models/fakeregfile_128x64.v`` for the SRAMs). Fill and tap cells are left out.
@@ -31,7 +31,7 @@ Views
      - the same with VDD and VSS connections, for LVS and power analysis. The top's supplies become ports here.
    * - parasitics
      - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - the final stage's extraction. The kit's rules hold a single RC corner, so the three files are identical. The top's SPEF stops at the partitions' pins, and each partition instance takes the partition's SPEF.
+     - extraction from the final stage. The PDK's extraction rules hold a single RC corner, so the three files are identical. The top's SPEF stops at the partitions' pins, and each partition instance takes the partition's SPEF.
    * - constraints
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - the level's constraints for each mode, written out with the clock tree as built
@@ -39,7 +39,7 @@ Views
 Outline and pins
 ----------------
 
-The die is 399.36 x 199.62 um, and each partition inside it is 123.12 x 81.81 um. Pins sit on M4 to M7 (M5 and M7 on the north and south edges, M4 and M6 on the east and west edges), and none of the block's signals routes above M7. M8 and M9 carry the power mesh over the whole outline and leave no room for chip routes across the block.
+The die is 399.36 x 199.62 um, and each partition inside it is 123.12 x 81.81 um. Pins sit on M4 to M7 (M5 and M7 on the north and south edges, M4 and M6 on the east and west edges), and none of the block's signals routes above M7. M8 and M9 carry the power mesh over the whole outline and leave no room for chip-level routes across the block.
 
 The operation and attribute pins spread along the whole north edge, from 18 um off the west end (the 9 um side strip and 9 um of corner clearance) to 18 um off the east end. There are 231 of them at a pitch of 1.58 um, each on the nearest M5 track. The bits of ``op_data`` and ``attr_data`` alternate, with the handshake pins in the middle, and each bit lies above its dispatch register in the north channel.
 
@@ -57,12 +57,12 @@ The operation and attribute pins spread along the whole north edge, from 18 um o
    * - 332.4 to 381.4
      - ``attr_data[96]`` to ``attr_data[127]``
 
-Export and LOD pins spread along the east edge, and the AHB-Lite, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` pins along the west edge. A 9 um strip at each end of the die carries them to the center channel. ``core_clk`` sits on the south edge 4.5 um from the south-west corner, with ``core_rst_n`` 1.2 um east of it.
+Export and LOD pins spread along the east edge, and the AHB-Lite, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` pins along the west edge. A 9 um strip at each end of the die carries them to the center channel. ``core_clk`` is placed on the south edge 4.5 um from the south-west corner, with ``core_rst_n`` 1.2 um east of it.
 
 Port budgets
 ------------
 
-Each budget is an input or output delay, the share of the period that the block leaves to the outside, counted from the mean arrival of the block's own clock at its port registers. An input may reach its pin up to its budget after that edge, and an output is valid at its pin by the period less its budget. Every minimum delay is 0. The constraints assume a BUFx2 driver on each input and 5 fF on each output.
+Each budget is an input or output delay, which is the share of the period that the block leaves to the outside. It is counted from the mean arrival of the block's clock at its port registers. An input may reach its pin up to its budget after that edge, and an output is valid at its pin by the period less its budget. All minimum delays are 0. The constraints assume a BUFx2 driver on each input and 5 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -117,13 +117,13 @@ In mode ``shift`` the functional ports keep these budgets in ps, and the scan da
 Clocks
 ------
 
-Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume a BUFx8 driving each clock pin. The two clocks are asynchronous. Every crossing inside the block is a handshake through two-flop synchronizers. The handed-off constraints bound each crossing to one core period and check no hold across it, and the two clocks must not otherwise be timed together. The constraints carry 35 ps of setup and 8 ps of hold uncertainty.
+Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume a BUFx8 driving each clock pin. The two clocks are asynchronous, and every crossing inside the block is a handshake through two-flop synchronizers. The handed-off constraints bound each crossing to one core period and check no hold across it, and the two clocks must not otherwise be timed together. The constraints carry 35 ps of setup and 8 ps of hold uncertainty.
 
-``core_clk`` runs north on M7 from its pin to the center channel and then east to one tap for each partition column. Each tap drives the clock gates of its column's two partitions, which stand beside the partitions' clock pins, and the top's own registers hang on branches that are balanced to the partitions' insertion. The specification budgets 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against a limit of 600 ps, with at most 100 ps of skew across every ``core_clk`` register of both levels (*Castro-QLG specification*, section "Clock plan"). ``fab_clk`` reaches only the AHB slave and its side of the crossings.
+``core_clk`` runs north on M7 from its pin to the center channel and then east to one tap for each partition column. Each tap drives the clock gates of its column's two partitions, which are placed beside the partitions' clock pins. The top's registers hang on branches that are balanced to the partitions' insertion. The specification budgets 320 ps from the pin to a partition's clock pin, 230 ps from there to the registers and SRAM clock pins, and 50 ps of reserve, against a limit of 600 ps, with at most 100 ps of skew across every ``core_clk`` register of both levels (*Castro-QLG specification*, section "Clock plan"). ``fab_clk`` reaches only the AHB slave and its side of the crossings.
 
-Because the port budgets count from the mean arrival at the port registers, a neighbour that launches into the block or captures from it must balance its own clock to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
+Because the port budgets count from the mean arrival at the port registers, you must balance the clock of any neighbor that launches into the block or captures from it to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
 
-The latencies of the current layouts come from the clock tree stages, which read the trees on a global route (quad route 3 and top route 4). Flat timing of the routed levels has not been run on these layouts, so treat these figures as estimates. On the earlier layouts, flat timing read 730.0 ps of insertion and 171.8 ps of skew at SS, which the column tree replaces.
+The latencies of the current layouts come from the clock tree stages, which read the trees on a global route (quad route 3 and top route 4). Flat timing of the routed levels has not been run on these layouts. Treat these figures as estimates. On the earlier layouts, flat timing read 730.0 ps of insertion and 171.8 ps of skew at SS, which the column tree replaces.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The latencies of the current layouts come from the clock tree stages, which read
      - 210.6 to 251.8
      - 130.5 to 177.3
      - partition clock tree views
-   * - ``core_clk`` at the top's own registers
+   * - ``core_clk`` at the top's registers
      - 536.2 to 606.6
      - 316.0 to 379.5
      - top clock tree stage
@@ -149,12 +149,12 @@ The latencies of the current layouts come from the clock tree stages, which read
      - 316.0 to 394.0 (skew 78.0)
      - top clock tree stage
 
-The mean arrivals at the port registers of ``core_clk`` and ``fab_clk``, which a neighbour balances to, are given by the top's sign-off. Top sign-off 4 (top route 4's routed layout without its routed repair) finds the port-register spread within the 62.5 ps that it allows, where the third route read 94.4 ps at SS and 98.0 ps at FF. Flat timing of that layout with the partition's sign-off-4 layout (flat timing 5) reads ``core_clk`` at 492.7 to 608.5 ps over the registers of both levels at SS (skew 115.8 ps) and 331.5 to 438.0 ps at FF (skew 106.5 ps).
+The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 4 (the routed layout of top route 4 without its routed repair) finds the port-register spread within the 62.5 ps that it allows. The third route had read 94.4 ps at SS and 98.0 ps at FF. Flat timing of that layout with the partition's sign-off-4 layout (flat timing 5) reads ``core_clk`` at 492.7 to 608.5 ps over the registers of both levels at SS (skew 115.8 ps) and 331.5 to 438.0 ps at FF (skew 106.5 ps).
 
 Power
 -----
 
-The top has no supply pins. Its M9 and M8 straps, 2.0 um wide in VDD and VSS pairs every 5 um, cover the whole outline, with M9 running north to south. Below them, M7 straps in pairs every 5.4 um join the partitions' grids, which end on M6. Place the bumps on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each with a landing of about 20 um on the M9 straps of its own rail (four straps). That gives 32 bumps, mapped below by y (rows) and x (columns) in um from that corner.
+The top has no supply pins. Its M9 and M8 straps, 2.0 um wide in VDD and VSS pairs every 5 um, cover the whole outline, with M9 running north to south. Below them, M7 straps in pairs every 5.4 um join the partitions' grids, which end on M6. Place the bumps on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each with a landing of about 20 um on the M9 straps of its rail (four straps). That gives 32 bumps, mapped below by y (rows) and x (columns) in um from that corner.
 
 =========  ===  ===  ===  ===  ===  ===  ===  ===
 y \\ x     25   75   125  175  225  275  325  375
@@ -165,7 +165,7 @@ y \\ x     25   75   125  175  225  275  325  375
 25         VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
 =========  ===  ===  ===  ===  ===  ===  ===  ===
 
-The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. Any other bump map must be analyzed again, because the IR figures hold for this one only.
+The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. If you use another bump map, analyze it again, because the IR figures hold for this one only.
 
 The power and drop figures below come from the partition's sign-off 6 and the top's sign-off 5 (the layout of the top's routed repair), and from the project's own analysis at SS of the same layouts (power run 6, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
 
@@ -196,25 +196,25 @@ The power and drop figures below come from the partition's sign-off 6 and the to
      - 4.97% and 36.70%
      - 15% and 40%
      - power run 6
-   * - project's own drop at full load, SS: partition, top
-     - 1.38% and 1.52%; 2.12% and 2.30% (VDD, VSS)
-     - 0.4%; 2.0%
+   * - project's own drop at full load, SS, on VDD and VSS
+     - partition 1.38% and 1.52%, top 2.12% and 2.30%
+     - partition 0.4%, top 2.0%
      - power run 6
    * - both levels at 1.25 times full load, SS
      - 4.38% on VDD, 4.77% on VSS
      - 3%
      - power run 6
 
-Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power and feeds it through the top's grid from the bumps, so the two partition figures differ; both miss 0.4%.
+Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power and feeds it through the top's grid from the bumps, so the two partition figures differ. Both miss 0.4%.
 
 Reset sequence
 --------------
 
-Each domain has its own reset pin, ``core_rst_n`` for ``core_clk`` and ``fab_rst_n`` for ``fab_clk``, asynchronous and active low. A pin passes two flops of its own domain, and the domain then holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer. A reset of either domain therefore resets both ends of every crossing, and both clocks must run for either reset to end.
+Each domain has a reset pin, ``core_rst_n`` for ``core_clk`` and ``fab_rst_n`` for ``fab_clk``. Both are asynchronous and active low. A pin passes through two flops of its own domain, and the domain then holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer. A reset of either domain therefore resets both ends of every crossing, and both clocks must run for either reset to end.
 
-At power-up, start both clocks, pull both pins low for at least one rising edge of each pin's own clock, and release them in any order. ``op_ready`` and ``attr_ready`` rise when the core's internal reset has ended, and the block then accepts operations and attributes. Every partition's clock runs through the core reset and the 16 cycles after it. The register contents are unknown until written, and every helper mask is 0. Hold ``ahb_hready`` low while ``ahb_hreadyout`` is low, as an AHB-Lite interconnect does, so that the first address phase waits for the fabric reset to end.
+At power-up, start both clocks, pull both pins low for at least one rising edge of each pin's clock, and release them in any order. ``op_ready`` and ``attr_ready`` rise when the core's internal reset has ended, and the block then accepts operations and attributes. The clock of every partition runs through the core reset and the 16 cycles after it. The register contents are unknown until written, and every helper mask is 0. Hold ``ahb_hready`` low while ``ahb_hreadyout`` is low, as an AHB-Lite interconnect does, so that the first address phase waits for the fabric reset to end.
 
-Either domain can be reset alone at any time. Its ports go idle at most five of its own clock edges after its pin falls.
+Either domain can be reset alone at any time. Its ports go idle at most five of its clock edges after its pin falls.
 
 * A core reset drops the operations, beats and results in flight. While it lasts, FORCE_ON and HOLDOFF writes and STATUS and RETIRED reads end with ERROR. Afterwards the fabric side sends FORCE_ON and HOLDOFF to the core again before it serves a new core-side access.
 * A fabric reset leaves the core's traffic running. ``ahb_hreadyout`` stays low until it ends, and the core keeps its FORCE_ON and HOLDOFF values while the fabric copies read 0. Write both registers again if software reads them back.
@@ -224,12 +224,12 @@ The outcome at every port is in the reset table of *Castro-QLG interface*, secti
 Interpolator rule
 -----------------
 
-The interpolator must send every attribute beat of one ATTR operation before any beat of a later one. Beats of one operation may come in any quad order, and before or after the operation itself. If the rule is broken, a partition's four-entry attribute FIFO can fill while other partitions wait behind it for operation credits, and both input ports stop. This is the one rule at the ports that the block can't protect itself against (*Castro-QLG interface*, section "Attribute beats").
+The interpolator must send every attribute beat of one ATTR operation before any beat of a later one. Beats of one operation may come in any quad order, and before or after the operation itself. If the rule is broken, a partition's four-entry attribute FIFO can fill while other partitions wait behind it for operation credits, and both input ports stop. This is the only rule at the ports that the block cannot protect itself against (*Castro-QLG interface*, section "Attribute beats").
 
 Scan and test
 -------------
 
-For scan shift, hold ``test_mode`` and ``scan_en`` high and run both clocks in phase at 10 ns (mode ``shift``). ``test_mode`` bypasses the reset synchronizers and the reset handshake, so each reset pin acts directly on its own domain, and it opens every clock gate. The reset sequence above holds only with ``test_mode`` low.
+For scan shift, hold ``test_mode`` and ``scan_en`` high and run both clocks in phase at 10 ns (mode ``shift``). ``test_mode`` bypasses the reset synchronizers and the reset handshake, which makes each reset pin act directly on its own domain. It also opens every clock gate. The reset sequence above holds only with ``test_mode`` low.
 
 The top has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Each chain first takes a stripe of the top's ``core_clk`` registers, cut west to east, and then runs through three partition chains, one in each column. The partitions are taken in order from the end of the die nearer the stripe's last register, and the netlist gives the order of each chain.
 
@@ -245,11 +245,11 @@ The top has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Each chain first 
    * - 15
      - chain 7 of quads 3, 4 and 5, then every ``fab_clk`` register
 
-That covers all 48 partition chains, 8 in each partition. A lockup latch (DLLx1, ``scan_lockup_*``) on the launching clock stands ahead of every partition chain's input and ahead of the ``fab_clk`` registers of chain 15, 49 latches in all. The last partition chain drives ``scan_out[k]`` directly. No chain ends on a synchronizer's first stage, because each synchronizer's stages stay together.
+That covers all 48 partition chains, 8 in each partition. A lockup latch (DLLx1, ``scan_lockup_*``) on the launching clock is placed ahead of the input of every partition chain and ahead of the ``fab_clk`` registers of chain 15, 49 latches in all. The last partition chain drives ``scan_out[k]`` directly. No chain ends on a synchronizer's first stage, because each synchronizer's stages stay together.
 
-Every flop inverts the shifted data, because ASAP7's scan flop (SDFH) has only an inverted output. The latches do not invert. What leaves a chain is its input inverted once for every flop in the chain. Generate patterns and simulate shift on the hand-off netlist, because the chains are stitched after placement and the RTL ties ``scan_out`` low.
+Every flop inverts the shifted data, because ASAP7's scan flop (SDFH) has only an inverted output. The latches do not invert. The data that leaves a chain is its input inverted once for each flop in the chain. Generate patterns and simulate shift on the hand-off netlist, because the chains are stitched after placement and the RTL ties ``scan_out`` low.
 
-The placement stages of the current layouts stitched these chains. Each partition chain holds 532 or 533 flops and each top stripe 349 or 350.
+These chains were stitched by the placement stages of the current layouts. Each partition chain holds 532 or 533 flops and each top stripe 349 or 350.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - 78 violations in sign-off (83 by the router), 63 shorts, most on M3 against VDD and VSS in the densest parts of the channels
      - top sign-off 5
    * - top timing
-     - setup -15.2 ps at SS (1 endpoint), hold -9.5 ps at FF (9 scan paths in the export gather); slew up to 1.77 ns on the unbuffered test_mode net
+     - setup -15.2 ps at SS (1 endpoint) and hold -9.5 ps at FF (9 scan paths in the export gather), with slew up to 1.77 ns on the unbuffered ``test_mode`` net
      - top sign-off 5
    * - top static drop
      - 2.03% on VSS against 2.0%
@@ -310,4 +310,4 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - 4.38% on VDD and 4.77% on VSS against 3%
      - power run 6
 
-The top's other open rows of top sign-off 5 (the register comparison with the RTL, DRC inside the partitions, clock slew on the attribute dispatch's credit registers, and the levels check) stand in the project's pending list with their figures.
+The other open rows of top sign-off 5 (the register comparison with the RTL, DRC inside the partitions, clock slew on the attribute dispatch's credit registers, and the levels check) stand in the project's pending list with their figures.

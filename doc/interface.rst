@@ -1,12 +1,12 @@
 Castro-QLG interface
 ====================
 
-This is what chip integration and verification see of Castro-QLG at the pins of ``qlg_top`` and of its partition ``qlg_quad``, and at the AHB-Lite registers. Every rule that a testbench needs is given here once. The arithmetic and the pipeline behind the ports are in the specification (*Castro-QLG specification*).
+Chip integration and verification see Castro-QLG at the pins of ``qlg_top`` and of its partition ``qlg_quad``, and at the AHB-Lite registers. Every rule that a testbench needs is given here once. The arithmetic and the pipeline behind the ports are described in *Castro-QLG specification*.
 
 Top-level ports
 ---------------
 
-Every data port uses valid/ready: a transfer happens on a rising ``core_clk`` edge where valid and ready are both 1. A valid, once raised, stays raised with its data unchanged until the transfer. Input budgets are input delays and output budgets are output delays in mode ``func``, both counted from the mean clock arrival at the registers.
+Every data port uses a valid/ready handshake. A transfer takes place on a rising ``core_clk`` edge at which valid and ready are both 1. Once asserted, valid stays asserted with its data unchanged until the transfer. Input budgets are input delays and output budgets are output delays in mode ``func``, both counted from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ Every data port uses valid/ready: a transfer happens on a rising ``core_clk`` ed
      - west
      -
 
-``core_clk`` runs at 800 MHz and ``fab_clk`` at 400 MHz, asynchronous to it. Both resets are asynchronous, active low, and are synchronized inside. ``exp_ready`` and ``lod_ready`` act on the output registers in the same cycle, so they are timed to those registers directly. The parameter ``NUM_QUADS`` sets the number of partitions. The specification accepts 6 to 8, and the group is built with 6.
+``core_clk`` runs at 800 MHz and ``fab_clk`` at 400 MHz, asynchronous to it. Both resets are asynchronous and active low, and are synchronized inside the block. ``exp_ready`` and ``lod_ready`` act on the output registers in the same cycle and are therefore timed to those registers directly. The parameter ``NUM_QUADS`` sets the number of partitions. The specification accepts 6 to 8, and the group is built with 6.
 
 Operation word
 --------------
@@ -115,10 +115,10 @@ Operation word
      - Meaning
    * - 95:92
      - class
-     - 0 NOP, 1 FMA, 2 DERIV, 3 LOD, 4 ATTR, 5 EXPORT, 6 MASK; 7 to 15 are executed as NOP
+     - 0 NOP, 1 FMA, 2 DERIV, 3 LOD, 4 ATTR, 5 EXPORT, 6 MASK. Values 7 to 15 are executed as NOP.
    * - 91:84
      - quad mask
-     - bit q set: partition q executes the operation
+     - partition q executes the operation when bit q is set
    * - 83:81
      - slot
      - quad slot
@@ -147,7 +147,7 @@ Operation word
      - imm
      - immediate, the same for every pixel
 
-A register is named by R = {slot, register}, eight bits, and every register of an operation lies in the operation's own slot. The classes are defined in the specification. In short, FMA, DERIV and ATTR write both rows of R(dst), EXPORT sends register a, LOD sends one LOD beat per quad, and MASK sets the slot's helper mask from the immediate, one nibble per quad (bits 4q+3 to 4q for quad q, bit p set for a helper pixel p). The immediate bit of src a is ignored by EXPORT.
+A register is named by the eight bits R = {slot, register}, and all registers of an operation lie in the operation's slot. The classes are defined in *Castro-QLG specification*, section "Operation classes". In short, FMA, DERIV and ATTR write both rows of R(dst), EXPORT sends register a, LOD sends one LOD beat per quad, and MASK sets the slot's helper mask from the immediate, one nibble per quad (bits 4q+3 to 4q for quad q, bit p set for a helper pixel p). The immediate bit of src a is ignored by EXPORT.
 
 The top accepts an operation whatever its mask. Mask bits at or above ``NUM_QUADS`` are ignored, and an operation with no remaining bit is dropped after it is accepted.
 
@@ -183,7 +183,7 @@ An export beat carries register a of an EXPORT operation, {p3, p2, p1, p0}. ``ex
    * - 63:30
      - 0
 
-The larger magnitude is the larger of bits 30:0 of ddx and ddy read as unsigned integers, so a NaN wins. Every quad in an LOD operation's mask sends one beat, helpers or not.
+The larger magnitude is the larger of bits 30:0 of ddx and ddy read as unsigned integers, and a NaN therefore wins. Each quad in the mask of an LOD operation sends one beat, whether its pixels are helpers or not.
 
 Register map
 ------------
@@ -207,12 +207,12 @@ The AHB-Lite port runs on ``fab_clk``. Only 32-bit accesses to word addresses ar
      - FORCE_ON
      - RW
      - 0
-     - bit q keeps partition q's clock enabled; bits at or above ``NUM_QUADS`` read 0
+     - bit q keeps partition q's clock enabled. Bits at or above ``NUM_QUADS`` read 0.
    * - 0x008
      - HOLDOFF
      - RW
      - 0
-     - bits 7:0: idle cycles added to the fixed four before a partition's clock stops
+     - bits 7:0 hold the idle cycles added to the fixed four before a partition's clock stops
    * - 0x00C
      - STATUS
      - RO
@@ -224,14 +224,14 @@ The AHB-Lite port runs on ``fab_clk``. Only 32-bit accesses to word addresses ar
      - 0
      - operations completed by all partitions, modulo 2^32, read from the core
 
-Bits that the table doesn't name read 0 and ignore writes. FORCE_ON and HOLDOFF are held on the fabric side and copied to the core. A read of either returns the fabric copy at once. A write updates the fabric copy and is carried to the core by a request and acknowledge handshake, and its data phase ends (OKAY) only when the core has acknowledged, so an operation accepted after that sees the new value. A read of STATUS or RETIRED waits for a round trip to the core. Each of these core-side accesses takes a few ``fab_clk`` cycles of wait states.
+Bits not named in the table read 0 and ignore writes. FORCE_ON and HOLDOFF are held on the fabric side and copied to the core. A read of either returns the fabric copy at once. A write updates the fabric copy and is carried to the core by a request and acknowledge handshake. Its data phase ends (OKAY) only when the core has acknowledged, and an operation accepted after that therefore sees the new value. A read of STATUS or RETIRED waits for a round trip to the core. Each of these core-side accesses takes a few ``fab_clk`` cycles of wait states.
 
-The slave answers ERROR, with the usual two-cycle response, for an unmapped address, a size other than a word (``ahb_hsize`` not 2), an address that is not word-aligned, and a write to ID, STATUS or RETIRED. An access that ends with ERROR changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+The slave responds with ERROR, using the standard two-cycle response, for an unmapped address, a size other than a word (``ahb_hsize`` not 2), an address that is not word-aligned, and a write to ID, STATUS or RETIRED. An access that ends with ERROR changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Resets
 ------
 
-A reset of each domain alone is allowed at any time, and its shortest pulse is one rising edge of that domain's own clock. The ports of a domain go idle at most five of its clock edges after its reset pin falls, once the pin has passed the two-flop synchronizer. Each domain holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer, so both ends of every crossing handshake are reset by either domain.
+Either domain can be reset alone at any time. The shortest reset pulse covers one rising edge of that domain's clock. The ports of a domain go idle at most five of its clock edges after its reset pin falls, once the pin has passed the two-flop synchronizer. Each domain holds its internal reset until the other domain has seen it and returned an acknowledgement through a synchronizer. A reset of either domain therefore resets both ends of every crossing handshake.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,8 @@ A reset of each domain alone is allowed at any time, and its shortest pulse is o
      - Unaffected.
      - The next address phase is served normally. FORCE_ON and HOLDOFF read 0 until written again, while the core still uses the values that it had.
 
-Where requests meet
--------------------
+Ordering and conflicts
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ Where requests meet
 Partition ports
 ---------------
 
-Every transfer between ``qlg_top`` and ``qlg_quad`` is a valid with a returned credit, and both sides register it. The sender keeps a credit count and sends only while it is above zero. A credit pulse returns one entry.
+Every transfer between ``qlg_top`` and ``qlg_quad`` uses a valid signal and a returned credit, and both sides register it. The sender keeps a credit count and sends only while it is above zero. A credit pulse returns one entry.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ Every transfer between ``qlg_top`` and ``qlg_quad`` is a valid with a returned c
    * - ``op_valid``, ``op_data``
      - in
      - 1, 96
-     - one operation; 8 credits after reset
+     - one operation, with 8 credits after reset
    * - ``op_credit``
      - out
      - 1
@@ -312,7 +312,7 @@ Every transfer between ``qlg_top`` and ``qlg_quad`` is a valid with a returned c
    * - ``attr_valid``, ``attr_data``
      - in
      - 1, 128
-     - one attribute beat; 4 credits after reset
+     - one attribute beat, with 4 credits after reset
    * - ``attr_credit``
      - out
      - 1
@@ -320,7 +320,7 @@ Every transfer between ``qlg_top`` and ``qlg_quad`` is a valid with a returned c
    * - ``exp_valid``, ``exp_slot``, ``exp_target``, ``exp_mask``, ``exp_data``
      - out
      - 1, 3, 4, 4, 128
-     - one export beat; 2 credits after reset
+     - one export beat, with 2 credits after reset
    * - ``exp_credit``
      - in
      - 1
@@ -328,7 +328,7 @@ Every transfer between ``qlg_top`` and ``qlg_quad`` is a valid with a returned c
    * - ``lod_valid``, ``lod_data``
      - out
      - 1, 64
-     - one LOD beat; 2 credits after reset
+     - one LOD beat, with 2 credits after reset
    * - ``lod_credit``
      - in
      - 1
@@ -355,4 +355,4 @@ An operation completes when its register write is made, when its beat enters the
 Test ports
 ----------
 
-In mode ``shift`` (``scan_en`` 1, ``test_mode`` 1) both clocks run at 10 ns and in phase. ``test_mode`` bypasses the reset synchronizers and the reset handshake between the domains, so each reset pin acts directly on its own domain, and it forces every clock gate open. The reset table above holds with ``test_mode`` low. With ``test_mode`` high, a core-side AHB access in the first cycles after the core reset ends can still see the core in reset and end with ERROR. Each partition has 8 chains, and each of the top's 16 chains runs through three partition chains and a share of the top's ``core_clk`` registers. The ``fab_clk`` registers are appended to chain 15. In the RTL ``scan_out`` is tied low, and the chains are stitched in the flow.
+In mode ``shift`` (``scan_en`` 1, ``test_mode`` 1) both clocks run at 10 ns and in phase. ``test_mode`` bypasses the reset synchronizers and the reset handshake between the domains, which makes each reset pin act directly on its own domain. It also forces every clock gate open. The reset table in section "Resets" holds with ``test_mode`` low. With ``test_mode`` high, a core-side AHB access in the first cycles after the core reset ends can still see the core in reset and end with ERROR. Each partition has 8 chains, and each of the top's 16 chains runs through three partition chains and a share of the top's ``core_clk`` registers. The ``fab_clk`` registers are appended to chain 15. In the RTL ``scan_out`` is tied low, and the chains are stitched in the flow.
