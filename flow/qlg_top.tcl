@@ -108,6 +108,11 @@ set setup_margin 0.0
 # and their nets reached 128 ps of slew against the clock slew limit of
 # 60 ps at the typical corner.
 set clock_tree_options {-sink_clustering_size 16 -sink_clustering_max_diameter 30}
+# The tree builder leaves branches of 25 to 40 registers unclustered, so
+# the top's registers are cut into clusters of the same size and span
+# before it runs.
+set register_cluster_size 16
+set register_cluster_diameter 30.0
 # The trunk runs from the south-west corner to the center channel and along
 # it to the three column taps, with a buffer every 130 um.
 set trunk_buffer BUFx16f_ASAP7_75t_SL

@@ -247,27 +247,65 @@ foreach pin $top_gates {
   [$pin getInst] swapMaster [[ord::get_db] findMaster $top_gate_cell]
 }
 
+# cluster each channel's registers of a column by distance
+# The tree builder does not cluster nets as small as these branches (25 to
+# 40 registers), and in top route 5 its leaves still joined registers up to
+# 106 by 70 um apart. The registers of a branch are taken in order of x and
+# cut into clusters of at most register_cluster_size that span at most
+# register_cluster_diameter um each way, and each cluster gets a branch
+# buffer of its own at its centroid, at the same depth as before.
 set branches {}
 foreach pin $free_sinks {
   dict lappend branches "[nearest_column $pin] [sink_band $pin]" $pin
 }
-set register_nets {}
-foreach key [lsort [dict keys $branches]] {
-  lassign $key column band
-  set pins [dict get $branches $key]
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found x y
-    set sum_y [expr {$sum_y + [um $y]}]
-  }
-  set net [add_buffer top_registers_${column}_$band $trunk_buffer [lindex $top_nets $column] \
-    [lindex $column_xs $column] [expr {$sum_y / [llength $pins]}]]
-  lappend register_nets $net
-  foreach pin $pins {
-    $pin connect $net
-  }
-  puts [format "cts: %d registers of column %d in the %s channel on their own branch" [llength $pins] $column $band]
+proc pin_xy {pin} {
+  lassign [$pin getAvgXY] found x y
+  return [list [um $x] [um $y]]
 }
+set clusters {}
+foreach key [lsort [dict keys $branches]] {
+  set placed {}
+  foreach pin [dict get $branches $key] {
+    lappend placed [concat [pin_xy $pin] [list $pin]]
+  }
+  set cluster {}
+  set index 0
+  foreach entry [lsort -real -index 0 $placed] {
+    lassign $entry x y pin
+    if {[llength $cluster]} {
+      set xs [concat [lmap member $cluster {lindex $member 0}] $x]
+      set ys [concat [lmap member $cluster {lindex $member 1}] $y]
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      if {[llength $cluster] >= $register_cluster_size || $span > $register_cluster_diameter} {
+        dict set clusters "$key $index" $cluster
+        incr index
+        set cluster {}
+      }
+    }
+    lappend cluster $entry
+  }
+  dict set clusters "$key $index" $cluster
+}
+set register_nets {}
+set widest 0.0
+foreach key [dict keys $clusters] {
+  lassign $key column band index
+  set members [dict get $clusters $key]
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set net [add_buffer top_registers_${column}_${band}_$index $trunk_buffer [lindex $top_nets $column] $x $y]
+  lappend register_nets $net
+  foreach member $members {
+    [lindex $member 2] connect $net
+  }
+}
+puts [format "cts: %d registers of the top in %d clusters of at most %d, the widest %.1f um across" \
+  [llength $free_sinks] [dict size $clusters] $register_cluster_size $widest]
 foreach pin $top_gates {
   $pin connect [lindex $gate_nets [nearest_column $pin]]
 }
