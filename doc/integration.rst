@@ -123,7 +123,7 @@ Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume
 
 Because the port budgets count from the mean arrival at the port registers, you must balance the clock of any neighbor that launches into the block or captures from it to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
 
-The latencies of the current layouts come from the clock tree stages, which read the trees on a global route (quad route 3 and top route 4). Flat timing of the routed levels has not been run on these layouts. Treat these figures as estimates. On the earlier layouts, flat timing read 730.0 ps of insertion and 171.8 ps of skew at SS, which the column tree replaces.
+The latencies below come from the clock tree stages of the layouts now being built (quad place 3 and top route 6), which read the trees on a global route. Treat them as estimates until flat timing has run on the routed levels. Flat timing of the last routed layouts (flat timing 6, on the partition's sign-off 6 and top sign-off 5) read ``core_clk`` at 504.3 to 617.2 ps over the registers of both levels at SS (skew 112.9 ps) and a skew of 106.0 ps at FF. Both miss the limits.
 
 .. list-table::
    :header-rows: 1
@@ -133,23 +133,23 @@ The latencies of the current layouts come from the clock tree stages, which read
      - FF (ps)
      - Source
    * - ``core_clk`` at the six partitions' clock pins
-     - 316.7 to 340.0
-     - 189.0 to 216.6
+     - 319.9 to 353.9
+     - 187.5 to 224.0
      - top clock tree stage
    * - partition clock pin to its registers and SRAM clock pins
-     - 210.6 to 251.8
-     - 130.5 to 177.3
+     - 205.1 to 256.3
+     - 132.5 to 169.8
      - partition clock tree views
    * - ``core_clk`` at the top's registers
-     - 536.2 to 606.6
-     - 316.0 to 379.5
+     - 549.8 to 588.3
+     - 312.3 to 368.6
      - top clock tree stage
    * - ``core_clk`` at the registers of both levels
-     - 527.2 to 606.6 (skew 79.3)
-     - 316.0 to 394.0 (skew 78.0)
+     - 525.0 to 610.2 (skew 85.2)
+     - 312.3 to 393.8 (skew 81.5)
      - top clock tree stage
 
-The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 4 (the routed layout of top route 4 without its routed repair) finds the port-register spread within the 62.5 ps that it allows. The third route had read 94.4 ps at SS and 98.0 ps at FF. Flat timing of that layout with the partition's sign-off-4 layout (flat timing 5) reads ``core_clk`` at 492.7 to 608.5 ps over the registers of both levels at SS (skew 115.8 ps) and 331.5 to 438.0 ps at FF (skew 106.5 ps).
+The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 5 (the routed repair of top route 4) finds the port-register spread within the 62.5 ps that it allows.
 
 Power
 -----
