@@ -135,7 +135,10 @@ set balance_on_routes 1
 set grt_capacity_layer M8
 set routing_adjustment 0.08
 set congestion_iterations 20
-set route_passes 12
+# The twelfth pass (the router's stubborn-tile pass) grew to 49 GB at 92
+# violations in top route 6 and was killed for memory, so the route stops
+# after the eleventh and the routed repair takes what is left.
+set route_passes 11
 # The routed repair fixes hold, slew and setup on the extracted layout,
 # then routes every net again, clock nets too. Its incremental routes of
 # the changed cells' nets stopped in every run (top ECOs 5 to 7) on a pin

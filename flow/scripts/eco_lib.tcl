@@ -13,6 +13,13 @@ proc annotate_extracted {stage} {
     read_spef -corner $corner $spef
   }
   file delete $spef
+
+  # read the constraints again on the extracted wires
+  # The port budgets count from a register at the mean clock arrival, which
+  # is chosen when the constraints are read. Chosen before extraction, it
+  # clocked 23 ps earlier than sign-off's on the partition, and the input
+  # path op_data[94] read +3.8 ps in the flow and -19.3 ps in sign-off 7.
+  load_constraints
 }
 
 # each cell's place and master, to tell the cells that a repair changed
@@ -241,6 +248,7 @@ proc report_final_timing {label} {
     read_spef -corner $corner $out/${label}_final.spef
   }
   file delete $out/${label}_final.spef
+  load_constraints
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
   set hold [sta::worst_slack_cmd min]

@@ -48,6 +48,7 @@ write_spef $out/final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
+load_constraints
 set reports $out/reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_hold.txt

@@ -56,6 +56,13 @@ if {![info exists touchup_reroute]} {
 set setup_margin 10.0
 set hold_margin [expr {$touchup_reroute eq "all" ? 2.0 * $eco_hold_margin : $eco_hold_margin}]
 
+# Slew is repaired to twice the routed repair's margin as well where every
+# net is routed again. After such a route the worst pins of partition
+# sign-off 7 had grown from the 0.256 ns that a margin of 20% repairs to,
+# up to 0.41 ns (1.6 times), mostly on the scan-enable nets of the north
+# strip.
+set slew_margin [expr {$touchup_reroute eq "all" ? 2 * $eco_slew_margin : $eco_slew_margin}]
+
 annotate_extracted eco
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -78,7 +85,7 @@ set swapped [swap_failing_paths $setup_margin $slvt_max_share 20]
 # repair slew, hold and setup, in the routed repair's order and margins
 set before [cell_states]
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_dont_use $hold_cells
