@@ -426,3 +426,33 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      -
      - 30,153 cells placed
+   * - quad route 5, sign-off 7 (``quad_route_5.rst``)
+     - a7237e9
+     - qlg_quad
+     - rebuilt from synthesis; detailed route, routed repair, touch-up, final; whole ``signoff run``, SIGNOFF OPEN on slack and electrical once the rows of routing, LVS, DRC and IR were removed
+     - -19.3 at SS
+     - -48.7
+     - met
+     - 0
+     - 0
+     - 10,072 um^2 die
+   * - quad route 5, sign-off 8 (``quad_route_5.rst``)
+     - b0c0a1d
+     - qlg_quad
+     - routed repair onward again; whole ``signoff run``, SIGNOFF OPEN (26 pass, slack and electrical open)
+     - -2.7 at SS
+     - -2.9
+     - -5.3 at FF
+     - 0
+     - 0
+     - 10,072 um^2 die
+   * - top route 6 (``top_route_6.rst``)
+     - 94f0632, route of b0c0a1d
+     - qlg_top
+     - rebuilt from synthesis with the registers clustered by distance; global route; the first detailed route killed for memory in its stubborn-tile pass at 92 violations, started again with eleven passes
+     - -87.7 at global route
+     - -316.7
+     - -2.2
+     - 0
+     -
+     - 19,661 cells placed

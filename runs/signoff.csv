@@ -1,18 +1,18 @@
 name,figure,value
 qlg_quad,bench_power_from_ns,389.625
 qlg_quad,bench_power_to_ns,15389.6
-qlg_quad,cell_area_um2,4602.66
+qlg_quad,cell_area_um2,4651.44
 qlg_quad,core_area_um2,9634.46
 qlg_quad,die_area_um2,10072.4
 qlg_quad,excepted_endpoints,0
 qlg_quad,exceptions,4
-qlg_quad,hold_slack_ns,0.004629
+qlg_quad,hold_slack_ns,-0.005252
 qlg_quad,period_ns,1.25
-qlg_quad,power_mw,42.6635
-qlg_quad,setup_slack_ns,-0.018179
+qlg_quad,power_mw,42.7397
+qlg_quad,setup_slack_ns,-0.002696
 qlg_quad,synth_cells,29304
 qlg_quad,timed_endpoints,18164
-qlg_quad,wire_length_um,215374
+qlg_quad,wire_length_um,209955
 qlg_top,bench_fma_per_cycle,12
 qlg_top,bench_power_from_ns,1088.38
 qlg_top,bench_power_to_ns,4107.12

@@ -1,0 +1,58 @@
+Top route 6: the top's registers clustered by distance
+======================================================
+
+Top route 5 split the top's register tree into a branch per channel of each column, but the tree builder does not cluster branches of 25 to 40 registers, and its leaves still joined registers up to 106 by 70 um apart. The clock tree stage now cuts each branch's registers, taken in order of x, into clusters of at most 16 that span at most 30 um each way, and gives each cluster a branch buffer at its centroid, at the same depth as before (commit 94f0632). The top was rebuilt from synthesis against the clock-tree views of partition route 5 (``quad_route_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 5,660 flops, 72 clock gates, SLVT 4.3%
+   * - placement
+     - 19,661 cells, SLVT 3.5%, WNS +77.5 ps
+   * - clock tree
+     - 297 registers in 34 clusters, the widest 28.7 um across; 407 delay cells; 3,668 hold buffers; WNS -87.7 ps, hold -2.2 ps
+   * - global route
+     - no overflow, WNS -87.7 ps, hold -2.2 ps
+
+The widest leaf of a register tree is now 49.4 by 4.6 um (``clknet_3_0__leaf_u_attr_dispatch/_0613__column_1``, six registers behind a gate), against 106 by 70 um in top route 5. The widest clock net with flops or gates as its sinks is a gate branch of four clock gates (``clknet_2_0_0_clknet_top_gates_1``, 70.8 by 92.1 um).
+
+The clock tree stage estimated, on a global route, at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - the six partitions' clock pins
+     - 319.9 to 353.9
+     - 187.5 to 224.0
+   * - the partitions' registers (pins plus 205.1 to 256.3 ps of insertion at SS)
+     - 525.0 to 610.2
+     - 320.0 to 393.8
+   * - the top's 5,575 registers
+     - 549.8 to 588.3 (38.4)
+     - 312.3 to 368.6 (56.3)
+   * - registers of both levels
+     - 525.0 to 610.2 (skew 85.2)
+     - 312.3 to 393.8 (skew 81.5)
+
+The top's own registers now lie within the partitions' spread. The latest register is a partition's: ``g_quad[2]`` (east column, row N) has its clock pin at 353.9 ps, 34 ps after the earliest pin, and the partition's own tree spreads over 51 ps at SS. Both add up to the 85 ps of skew and to the 610 ps of insertion, which misses the 600 ps limit before routing.
+
+The worst setup path at the clock tree stage and at global route is the one of top route 5, from the attribute dispatch's read pointer through an OAI21x1 (284.5 ps) and ten wire buffers across the partitions to ``u_south_broadcast/attr_data[112]``, whose capture clock arrives 48.5 ps before the launch clock.
+
+Detailed route
+--------------
+
+The first detailed route (``route_passes`` 12 on seven threads, iterations 0 to 12 in the router's count) went from 20,854 violations after iteration 0 to 82 after iteration 10 and 92 after iteration 11::
+
+    [INFO DRT-0199]   Number of violations = 82.
+    [INFO DRT-0195] Start 11th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 92.
+    [INFO DRT-0195] Start 12th stubborn tiles iteration.
+        elapsed time = 00:06:01, memory = 38040.47 (MB).
+
+Its 12th iteration, the stubborn-tile pass, grew to 49 GB and the kernel killed it for memory (``Out of memory: Killed process 10002 (openroad.bin) ... anon-rss:49025152kB``), about 75 minutes after the route started, so no routed database was written. The route now stops after iteration 11 (``route_passes`` 11), and the routed repair takes what is left.

@@ -10,10 +10,11 @@ The picture shows the whole top's final layout (top ECO 8, commit 0119faa, finis
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa): SIGNOFF OPEN, with 22 checks passing and six open, each on its pending row. Routing, LVS and DRC are open on the router's last 30 violations, all in one corner of the writeback at a bank's pin edge; setup misses by 18.2 ps on 3 endpoints while hold passes at every corner; slew is over the limit on 13 pins at SS; the drop on VSS is 0.43% against 0.4%. The top's last whole run is top sign-off 5, on the layout of its routed repair (top ECO 8, flow of commit 0119faa), which the flow's own fill, stream and view scripts finished outside make, since the touch-up after it was stopped for time. Its verdict is SIGNOFF OPEN, with 20 checks passing and nine open, each on its pending row (rtl, routing, ir, drc, lvs, slack, clocks, electrical and levels); top sign-off 4, on the route that this repair started from, had failed on two rows that did not match. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs that the table names.
+The partition's last whole run is sign-off 8 (quad route 5, flow of b0c0a1d): SIGNOFF OPEN, with 26 checks passing and two open, each on its pending row. Routing, LVS, DRC and the static drop now pass. Setup misses by 2.7 ps on 2 endpoints at SS and hold by 5.3 ps on 2 endpoints at FF, and slew is over the limit on 51 pins at SS. The top's last whole run is top sign-off 5, on the layout of its routed repair (top ECO 8, flow of commit 0119faa), which the flow's own fill, stream and view scripts finished outside make, since the touch-up after it was stopped for time. Its verdict is SIGNOFF OPEN, with 20 checks passing and nine open, each on its pending row (rtl, routing, ir, drc, lvs, slack, clocks, electrical and levels); top sign-off 4, on the route that this repair started from, had failed on two rows that did not match. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs that the table names.
 
-- Both levels are being rebuilt with the fixes since those runs, and none of them has been judged by sign-off yet. The top is synthesized without read-port register merging and state recoding (5,660 flops, none unnamed), its placement buffers the `test_mode` net that the flow holds constant, and its register tree has a branch for each channel of each column: at global route (top route 5, [runs/top_route_5.rst](runs/top_route_5.rst)) the latest register is estimated at 579.3 ps at SS (601.9 ps before the split), hold is met and setup misses by 37.0 ps on one endpoint, with no overflow; the register tree's widest leaves still join registers up to 106 by 70 um apart. The partition's grid now draws the register files' M4 supply bars, since the files have no layout and the straps' vias stood on bare M4 patches, which broke M4.W.3 612 times at the top; two placement trials at the writeback corner did not spread it and were not kept ([runs/quad_place_2.rst](runs/quad_place_2.rst)). The detailed routes of both levels were running when these records were written.
-- A routing fix stage now follows the touch-up at both levels ([runs/quad_fix_1.rst](runs/quad_fix_1.rst)). It moves the cells under the router's last violations, each with two free sites on either side, and routes their nets again (every signal net on the partition, whose incremental routes stall). On the partition it took the violations from 58 to 30, but they stay in the same corner between the two lower banks, at the pin edge of the second, where the placement puts the writeback's cells at 90 to 104% of the rows. The cause lies in placement.
+- The partition's writeback corner, where every earlier route left its last violations, now routes clean. A partial blockage at 40% thins the writeback's cells there for global placement (from 75% to 39% of a 9 by 8.5 um window, [runs/quad_place_3.rst](runs/quad_place_3.rst)), and detailed routing ends with 0 violations after 14 passes, as do both whole reroutes after it ([runs/quad_route_5.rst](runs/quad_route_5.rst)). A strap pair at the bank column's east edge took the drop from 0.43% to 0.36%. The repair stages now read the constraints again after extraction, since the port budgets' reference register chosen before it clocked 23 ps early, and sign-off 7 had read -19.3 ps on the input `op_data[94]` that the flow timed at +3.8 ps.
+- The top is being rebuilt against the partition's clock-tree views of quad route 5 (top route 6, [runs/top_route_6.rst](runs/top_route_6.rst)). Its 297 free registers now hang in 34 clusters of at most 16 within 30 um, so no register leaf is wider than 50 um (106 by 70 um in top route 5). At the clock tree stage the registers of both levels are estimated at 525.0 to 610.2 ps at SS (skew 85.2 ps) and 312.3 to 393.8 ps at FF (81.5 ps): the latest is a partition's, whose clock pin comes 34 ps after the earliest and whose own tree spreads over 51 ps. Global route has no overflow, with setup at -87.7 ps on the attribute dispatch's crossing to the south row and hold at -2.2 ps. The first detailed route was killed for memory (49 GB) in the router's stubborn-tile pass at 92 violations; the route now stops after eleven passes, and it was running when these records were written.
+- A routing fix stage follows the touch-up at both levels ([runs/quad_fix_1.rst](runs/quad_fix_1.rst)). It moves the cells under the router's last violations and routes their nets again, and passes a clean layout on unchanged, as it did in quad route 5. On the partition's earlier layout it took the violations from 58 to 30, which stayed in the writeback corner until the placement blockage cleared it.
 - The top's routed repair now routes every net again, since each of its incremental routes had stopped on a pin without an access point (DRT-1231) ([runs/top_eco_3.rst](runs/top_eco_3.rst)). Its whole route (2 h 19 min) ended with 83 violations, against 121 for the route it repaired. Sign-off reads setup -15.2 ps at SS on 1 endpoint (was -74.5 ps), hold -9.5 ps at FF on 9 endpoints (was -19.6 ps) and slew over the limit on 37 pins at SS (was 306). The worst slew (1.77 ns) is on the `test_mode` port's net, which runs unbuffered to the six partitions and their gate controls, since the flow holds it constant and so never repairs it; the clock slew miss (128 ps at TT on 38 pins) is a leaf net of the top's register tree whose sinks spread over 51 by 93 um. The touch-up after the repair passed its first pass without DRT-1231 and was stopped in its second.
 - The top's register comparison with the RTL was read point by point. Every one of its 2,505 unproved registers reads one of 30 netlist registers that the comparison could not pair with the RTL, chiefly 14 copies of the two-entry buffers' read pointers that synthesis made when it folded each pointer into its array's read port. A random simulation of the RTL against the final netlist found no difference. The fix is at synthesis (no read-port register merging and no state recoding at the top), and it takes effect at the top's next build.
 - Flat timing of both levels (flat timing 6, on the partition's sign-off 6 and top sign-off 5): core clock insertion 504.3 to 617.2 ps at SS (608.5 ps in flat timing 5) and skew 112.9 ps at SS and 106.0 ps at FF. Setup misses by 104.4 ps at SS on 20 endpoints, from the scan lockup latches into the partitions' scan inputs and then on the partitions' own subtractor path, and hold by 9.5 ps at FF on the top's export gather scan paths. The top's routed repair took flat hold at FF from -20.0 ps to -9.5 ps.
@@ -29,8 +30,8 @@ The partition's last whole run is sign-off 6 (quad fix 2, flow of commit 0119faa
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | both levels to their final layouts (figures above); both now rebuilding with the fixes of 2f504df and 721db1f, the top from synthesis and the partition from its power grid, through global route and into detailed routing |
-| sign-off | partition SIGNOFF OPEN (sign-off 6, 22 pass, six rows open); top SIGNOFF OPEN, 20 pass, nine rows open (top sign-off 5, on its routed repair) |
+| flow | partition to its final layout (quad route 5, b0c0a1d); top through global route, detailed route running (top route 6) |
+| sign-off | partition SIGNOFF OPEN (sign-off 8, 26 pass, slack and electrical open); top SIGNOFF OPEN, 20 pass, nine rows open (top sign-off 5, on its routed repair) |
 
 ## Targets
 
@@ -50,12 +51,12 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | idle power | at most 15% of full load | 4.97% at SS | power run 6, 0119faa |
 | two-quad power | at most 40% of full load | 36.70% at SS | power run 6, 0119faa |
 | SRAM enables in idle partitions | stay low | 0 in all 40 figures of the idle and two-quad scenarios | power run 6, 0119faa |
-| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.43% on VSS (miss), VDD within, at 42.7 mW; top 2.03% on VSS (miss), VDD within. The project's own analysis at SS power on the same layouts: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 6, 0119faa; top sign-off 5, 0119faa; power run 6 |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.364% on VDD and 0.322% on VSS at 42.7 mW; top 2.03% on VSS (miss, with the partition of sign-off 6), VDD within. The project's own analysis at SS power on the earlier layouts: partition 1.38% and 1.52%, top 2.12% and 2.30% (misses) | sign-off 8, b0c0a1d; top sign-off 5, 0119faa; power run 6, 0119faa |
 | IR drop at 1.25 times full load | 3% for both levels | 4.38% on VDD and 4.77% on VSS (miss) | power run 6, 0119faa |
-| setup, partition | no negative slack | -18.2 ps at SS (3 endpoints; -52.0 ps before the touch-up) | sign-off 6, 0119faa |
-| hold, partition | no negative slack | met at every corner (-20.0 ps at FF before the touch-up) | sign-off 6, 0119faa |
+| setup, partition | no negative slack | -2.7 ps at SS (2 endpoints, tag pipe to subtractor 1; -19.3 ps in sign-off 7 on an input whose budget the flow timed from a register chosen before extraction) | sign-off 8, b0c0a1d |
+| hold, partition | no negative slack | -5.3 ps at FF (2 endpoints in the writeback; met in sign-off 7) | sign-off 8, b0c0a1d |
 | setup and hold, top | no negative slack | -15.2 ps at SS (1 endpoint) and -9.5 ps at FF (9 endpoints) after the routed repair (-74.5 and -19.6 ps before it) | top sign-off 5, 0119faa |
-| routing, partition | no violation | 30, with 8 shorts, in one corner of the writeback at a bank's pin edge (58 before the routing fix) | sign-off 6, 0119faa |
+| routing, partition | no violation | 0, with 0 shorts and LVS and DRC clean (30 in sign-off 6, in the writeback corner) | sign-off 8, b0c0a1d |
 | routing, top | no violation | 78 in sign-off (83 by the router), 63 shorts, most on M3 against VDD and VSS in the densest parts of the channels (113 before the routed repair) | top sign-off 5, 0119faa |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
