@@ -120,3 +120,12 @@ With the constraints read again after extraction and the touch-up's slew margin 
      - clean
 
 The input path now meets, and what is left of setup and hold is a few picoseconds that the touch-up's own whole reroute moved after its repair. The slew misses fell at TT and FF but not at SS, where a net of ``u_fma_1`` reaches 0.43 ns. As long as the last repair is followed by a whole reroute, its margins only guess at the wires that follow. The next step is a last repair on the routed layout that routes only the nets that it changes, now that the layout routes clean.
+
+A last repair that routes only its changes
+------------------------------------------
+
+A stage after the routing fix was tried that times the extracted layout of sign-off 8, repairs it (the flow counted 58 pins over the slew limit, and repair_design found 11 nets at its 20% margin: 6 buffers, 5 hold buffers and 2 cells resized, 19 changed cells in all) and routes only the changed cells' nets, their neighbors' and those of the cells on their new nets (859 nets), keeping every other route. The first attempt stopped on a pin without an access point at ``u_attr_fifo/entry[0][46]`` (scan enable) and the retry dropped its nets too. The route then went from 4,654 violations after its first pass to 1,431 after its twelfth and stayed there for three passes::
+
+    4654 1879 1747 1517 1501 1488 1464 1441 1441 1432 1431 1431
+
+It was stopped, and the stage was not kept. Incremental routes on the partition had stalled the same way before (at about 3,500 and at 1,946 violations), which is why its repairs reroute every net, so the cause lies with routing beside kept wires on this layout, not with the corner that the blockage cleared. The slew misses are more likely met at their source, with a slew limit below sign-off's in the flow's own constraints, so that every repair from placement on keeps a margin that a whole reroute does not use up.
