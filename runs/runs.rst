@@ -449,10 +449,10 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
    * - top route 6 (``top_route_6.rst``)
      - 94f0632, route of b0c0a1d
      - qlg_top
-     - rebuilt from synthesis with the registers clustered by distance; global route; the first detailed route killed for memory in its stubborn-tile pass at 92 violations, started again with eleven passes
+     - rebuilt from synthesis with the registers clustered by distance; the first detailed route killed for memory in its stubborn-tile pass; the second, with eleven passes, ended with 92 violations (78 on M3 and M2 against the supply)
      - -87.7 at global route
      - -316.7
      - -2.2
      - 0
-     -
+     - 92
      - 19,661 cells placed

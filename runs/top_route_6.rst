@@ -56,3 +56,9 @@ The first detailed route (``route_passes`` 12 on seven threads, iterations 0 to 
         elapsed time = 00:06:01, memory = 38040.47 (MB).
 
 Its 12th iteration, the stubborn-tile pass, grew to 49 GB and the kernel killed it for memory (``Out of memory: Killed process 10002 (openroad.bin) ... anon-rss:49025152kB``), about 75 minutes after the route started, so no routed database was written. The route now stops after iteration 11 (``route_passes`` 11), and the routed repair takes what is left.
+
+The second detailed route (``route_passes`` 11, seven threads, beside the partition's repair stages) took 64 minutes and ended with the same 92 violations as the first at that pass, so the stubborn-tile pass is all that the change gave up::
+
+    detail route: 92 violations
+
+Of the 92, 66 are shorts, 16 metal spacings and 10 rechecks. 85 lie on M3 and 7 on M2, and 78 name VDD or VSS. 37 of them lie in 40 um of the north channel (x 160.7 to 198.2 um, y 187.6 to 195.0 um), above the middle column, where the operation and attribute dispatch and the middle column's broadcast registers are placed. This is the class that top sign-off 5 left (63 M3 shorts, most against the supply): signal wires on M3 between the channel grid's M2 to M7 via stacks, which stand every 5.4 um. The routed repair of this layout, a whole reroute, was started after it.
