@@ -128,4 +128,4 @@ A stage after the routing fix was tried that times the extracted layout of sign-
 
     4654 1879 1747 1517 1501 1488 1464 1441 1441 1432 1431 1431
 
-It was stopped, and the stage was not kept. Incremental routes on the partition had stalled the same way before (at about 3,500 and at 1,946 violations), which is why its repairs reroute every net, so the cause lies with routing beside kept wires on this layout, not with the corner that the blockage cleared. The slew misses are more likely met at their source, with a slew limit below sign-off's in the flow's own constraints, so that every repair from placement on keeps a margin that a whole reroute does not use up.
+It was stopped, and the stage was not kept. A copy of the stage in a scratch folder, on the same database with three passes, ended at 1,517 violations (616 shorts, 589 end-of-line keep-outs, 110 spacings) on M2 to M4 all over the north strip and the south ends of the flanks, not in any one corner. The nets most often named were ``u_writeback/_0039_`` (56), ``net708`` (35) and two clock nets of the operation queue (21 each): the repair's six slew buffers sit on scan-enable and writeback control nets of a few hundred pins each, so the cells on their new nets reach across the partition, and the 859 dropped nets are routed again between kept wires in the densest parts. That copy read WNS -11.2 ps and hold +8.0 ps after its route. Incremental routes on the partition had stalled the same way before (at about 3,500 and at 1,946 violations), which is why its repairs reroute every net, so the cause lies with routing beside kept wires on this layout, not with the corner that the blockage cleared. The slew misses are more likely met at their source, with a slew limit below sign-off's in the flow's own constraints, so that every repair from placement on keeps a margin that a whole reroute does not use up.
