@@ -119,7 +119,7 @@ With the constraints read again after extraction and the touch-up's slew margin 
      - clean
      - clean
 
-The input path now meets, and what is left of setup and hold is a few picoseconds that the touch-up's own whole reroute moved after its repair. The slew misses fell at TT and FF but not at SS, where a net of ``u_fma_1`` reaches 0.43 ns. As long as the last repair is followed by a whole reroute, its margins only guess at the wires that follow. The next step is a last repair on the routed layout that routes only the nets that it changes, now that the layout routes clean.
+The input path now meets, and what is left of setup and hold is a few picoseconds that the touch-up's own whole reroute moved after its repair. The slew misses fell at TT and FF but not at SS, where ``pipe_a[63]`` reaches 0.43 ns at ``u_fma_1``. That net is driven by an INVx1 (``u_collector/_2180_``) from the column into the east flank, over a box of 17.8 by 9.5 um. As long as the last repair is followed by a whole reroute, its margins only guess at the wires that follow. The next step is a last repair on the routed layout that routes only the nets that it changes, now that the layout routes clean.
 
 A last repair that routes only its changes
 ------------------------------------------
