@@ -91,7 +91,9 @@ The project needs these tools on the path: the `signoff` command, which is the p
 | `make flat-timing`, `power-scenarios` | flat timing of both levels from sign-off's netlists and parasitics, and the idle and two-quad power with IR maps |
 | `make flat-timing-bad`, `power-scenarios-bad` | the same scripts on damaged inputs, which must fail |
 
-A stage reruns only when the content of its inputs changes. Every tool runs with four threads, and detailed routing with eight, so runs repeat exactly (the partition's touch-ups and routing fixes so far ran on six or seven routing threads beside the top's runs, and say so in their record). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
+The checks' damaged inputs are made at run time from the real reports by `flat-timing-bad`, `power-scenarios-bad` and `check-targets-bad`, and the testbenches make their own stimulus, so the repository holds no test input as a file and needs no `tests/` folder.
+
+A stage reruns only when the content of its inputs changes. Every tool runs with four threads, and detailed routing with eight, so runs repeat exactly (the partition's earlier touch-ups and routing fixes ran on six or seven routing threads beside the top's runs, and top route 6 on seven beside the partition's, and each record says so). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
 
 ## Layout of the repository
 
