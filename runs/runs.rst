@@ -456,3 +456,13 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 0
      - 92
      - 19,661 cells placed
+   * - top route 6, routed repair (``top_route_6.rst``)
+     - route of b0c0a1d
+     - qlg_top
+     - routed repair with a whole reroute
+     - -10.0
+     - -10.0
+     - -30.2
+     -
+     - 84
+     -

@@ -62,3 +62,12 @@ The second detailed route (``route_passes`` 11, seven threads, beside the partit
     detail route: 92 violations
 
 Of the 92, 66 are shorts, 16 metal spacings and 10 rechecks. 85 lie on M3 and 7 on M2, and 78 name VDD or VSS. 37 of them lie in 40 um of the north channel (x 160.7 to 198.2 um, y 187.6 to 195.0 um), above the middle column, where the operation and attribute dispatch and the middle column's broadcast registers are placed. This is the class that top sign-off 5 left (63 M3 shorts, most against the supply): signal wires on M3 between the channel grid's M2 to M7 via stacks, which stand every 5.4 um. The routed repair of this layout, a whole reroute, was started after it.
+
+The routed repair (``make top-eco``, seven routing threads beside the partition's trials) read the extracted layout at -121.6 ps setup and -22.5 ps hold, inserted 189 slew buffers on 151 nets and 221 hold buffers, resized 73 cells, and routed every net again. It took 70 minutes and ended with 84 violations::
+
+    eco: 84 violations
+    eco: WNS -10.0 ps, TNS -10.0 ps, hold WNS -30.2 ps
+
+All 84 lie on M3 (70 shorts, 14 spacings), 82 of them against VDD or VSS, 20 in the same 40 um of the north channel. As on the partition, the whole reroute moved hold after the repair had met it (+10.0 ps before the route). The touch-up was started after it.
+
+The M3 misses have one cause on every route of the top: the channel grid joins every M2 rail to every M7 strap with a via stack through M3 to M6, so each strap pair leaves a column of stacks every 0.54 um along the channel, and M3 runs along the same direction between them. The next change is at the top's grid, with fewer such stacks in the channels, judged by a detailed route.
