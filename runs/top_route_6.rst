@@ -70,4 +70,4 @@ The routed repair (``make top-eco``, seven routing threads beside the partition'
 
 All 84 lie on M3 (70 shorts, 14 spacings), 82 of them against VDD or VSS, 20 in the same 40 um of the north channel. As on the partition, the whole reroute moved hold after the repair had met it (+10.0 ps before the route). The touch-up was started after it.
 
-The M3 misses of every route of the top point to the channel grid, which joins every M2 rail to every M7 strap with a via stack through M3 to M6. Each strap pair then leaves a column of stacks across the channel, one every 0.54 um along the strap, and M3 runs in the same direction beside them. The next change is at the top's grid, with fewer such stacks in the channels, judged by a detailed route.
+The M3 misses of every route of the top point to the channel grid, which joins every M2 rail to every M7 strap with a via stack through M3 to M6. Each strap pair then leaves a column of stacks across the channel, one every 0.54 um along the strap, and M3 runs in the same direction beside them. The markers bear this out: 83 of the routed repair's 84 lie under an M7 strap or within 0.3 um of its edge (median distance 0), measured against the strap positions of the top's power grid database. The next change is at the top's grid, with fewer such stacks in the channels, judged by a detailed route.
