@@ -466,3 +466,13 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      -
      - 84
      -
+   * - top grid 3 (``top_grid_3.rst``)
+     - the commit of its record
+     - qlg_top
+     - two cuts in the channel grid's M2 to M7 stacks; power grid to detailed route from top route 6's floorplan
+     - -44.9 at global route
+     - -85.6
+     - -22.1
+     - 0
+     - 0
+     - 19,661 cells placed

@@ -84,7 +84,11 @@ if {$level_kind eq "partition"} {
   # Wider cut pitches keep the via arrays within the deck's spacing rules.
   # The stacks from the rails to M7 broke the V6 spacing 17,633 times with
   # the default pitch.
-  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+  # Two cuts a stack keep each stack's M3 to M5 pads 0.11 um wide. With
+  # seven, every rail under an M7 strap carried 0.5 um pads, and 83 of the
+  # 84 routing violations of top route 6 lay on M3 under the straps. The
+  # stack's single V5 cut limits its current either way.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -13,7 +13,8 @@ The design is not signed off, and release 1.0 has not been made. RTL freeze is d
 The partition's last whole run is sign-off 8 (quad route 5, flow of b0c0a1d): SIGNOFF OPEN, with 26 checks passing and two open, each on its pending row. Routing, LVS, DRC and the static drop now pass. Setup misses by 2.7 ps on 2 endpoints at SS and hold by 5.3 ps on 2 endpoints at FF, and slew is over the limit on 51 pins at SS. The top's last whole run is top sign-off 5, on the layout of its routed repair (top ECO 8, flow of commit 0119faa), which the flow's own fill, stream and view scripts finished outside make, since the touch-up after it was stopped for time. Its verdict is SIGNOFF OPEN, with 20 checks passing and nine open, each on its pending row (rtl, routing, ir, drc, lvs, slack, clocks, electrical and levels); top sign-off 4, on the route that this repair started from, had failed on two rows that did not match. The open rows of both stand in [signoff/pending](signoff/pending) with their figures and runs. The figures below come from those runs and from the flow runs that the table names.
 
 - The partition's writeback corner, where every earlier route left its last violations, now routes clean. A partial blockage at 40% thins the writeback's cells there for global placement (from 75% to 39% of a 9 by 8.5 um window, [runs/quad_place_3.rst](runs/quad_place_3.rst)), and detailed routing ends with 0 violations after 14 passes, as do both whole reroutes after it ([runs/quad_route_5.rst](runs/quad_route_5.rst)). A strap pair at the bank column's east edge took the drop from 0.43% to 0.36%. The repair stages now read the constraints again after extraction, since the port budgets' reference register chosen before it clocked 23 ps early, and sign-off 7 had read -19.3 ps on the input `op_data[94]` that the flow timed at +3.8 ps.
-- The top is being rebuilt against the partition's clock-tree views of quad route 5 (top route 6, [runs/top_route_6.rst](runs/top_route_6.rst)). Its 297 free registers now hang in 34 clusters of at most 16 within 30 um, so no register leaf is wider than 50 um (106 by 70 um in top route 5). At the clock tree stage the registers of both levels are estimated at 525.0 to 610.2 ps at SS (skew 85.2 ps) and 312.3 to 393.8 ps at FF (81.5 ps): the latest is a partition's, whose clock pin comes 34 ps after the earliest and whose own tree spreads over 51 ps. Global route has no overflow, with setup at -87.7 ps on the attribute dispatch's crossing to the south row and hold at -2.2 ps. The first detailed route was killed for memory (49 GB) in the router's stubborn-tile pass at 92 violations. The route now stops after eleven passes and ends with those 92, 78 of them M3 and M2 wires against VDD and VSS in the channels, 37 in 40 um of the north channel above the middle column. Its routed repair, a whole reroute, ended with 84 violations, all on M3 and 82 of them against the supply, with setup at -10.0 ps and hold at -30.2 ps; its touch-up was running when these records were written.
+- The top is being rebuilt against the partition's clock-tree views of quad route 5 (top route 6, [runs/top_route_6.rst](runs/top_route_6.rst)). Its 297 free registers now hang in 34 clusters of at most 16 within 30 um, so no register leaf is wider than 50 um (106 by 70 um in top route 5). At the clock tree stage the registers of both levels are estimated at 525.0 to 610.2 ps at SS (skew 85.2 ps) and 312.3 to 393.8 ps at FF (81.5 ps): the latest is a partition's, whose clock pin comes 34 ps after the earliest and whose own tree spreads over 51 ps. Global route has no overflow, with setup at -87.7 ps on the attribute dispatch's crossing to the south row and hold at -2.2 ps. The first detailed route was killed for memory (49 GB) in the router's stubborn-tile pass at 92 violations. The route now stops after eleven passes and ends with those 92, 78 of them M3 and M2 wires against VDD and VSS in the channels, 37 in 40 um of the north channel above the middle column. Its routed repair, a whole reroute, ended with 84 violations, all on M3 and 82 of them against the supply, with setup at -10.0 ps and hold at -30.2 ps, and its touch-up's incremental route diverged and was stopped.
+- The top now routes clean ([runs/top_grid_3.rst](runs/top_grid_3.rst)). 83 of the 84 markers lay under the M7 straps, where the channel grid's via stacks from the rails had 0.5 um pads on M3 to M5 every 0.54 um. With two cuts a stack the pads are 0.11 um wide, and the detailed route of the same floorplan ends with 0 violations after 8 passes (51 minutes). The drop and every stage after detailed routing are not yet measured on this grid.
 - A routing fix stage follows the touch-up at both levels ([runs/quad_fix_1.rst](runs/quad_fix_1.rst)). It moves the cells under the router's last violations and routes their nets again, and passes a clean layout on unchanged, as it did in quad route 5. On the partition's earlier layout it took the violations from 58 to 30, which stayed in the writeback corner until the placement blockage cleared it.
 - The top's routed repair now routes every net again, since each of its incremental routes had stopped on a pin without an access point (DRT-1231) ([runs/top_eco_3.rst](runs/top_eco_3.rst)). Its whole route (2 h 19 min) ended with 83 violations, against 121 for the route it repaired. Sign-off reads setup -15.2 ps at SS on 1 endpoint (was -74.5 ps), hold -9.5 ps at FF on 9 endpoints (was -19.6 ps) and slew over the limit on 37 pins at SS (was 306). The worst slew (1.77 ns) is on the `test_mode` port's net, which runs unbuffered to the six partitions and their gate controls, since the flow holds it constant and so never repairs it; the clock slew miss (128 ps at TT on 38 pins) is a leaf net of the top's register tree whose sinks spread over 51 by 93 um. The touch-up after the repair passed its first pass without DRT-1231 and was stopped in its second.
 - The top's register comparison with the RTL was read point by point. Every one of its 2,505 unproved registers reads one of 30 netlist registers that the comparison could not pair with the RTL, chiefly 14 copies of the two-entry buffers' read pointers that synthesis made when it folded each pointer into its array's read port. A random simulation of the RTL against the final netlist found no difference. The fix is at synthesis (no read-port register merging and no state recoding at the top), and it takes effect at the top's next build.
@@ -30,7 +31,7 @@ The partition's last whole run is sign-off 8 (quad route 5, flow of b0c0a1d): SI
 | testbenches | top 16 runs, partition 6 runs, all pass |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1% |
-| flow | partition to its final layout (quad route 5, b0c0a1d); top through its routed repair (top route 6, 84 violations), touch-up running |
+| flow | partition to its final layout (quad route 5, b0c0a1d); top through detailed route with 0 violations (top grid 3) |
 | sign-off | partition SIGNOFF OPEN (sign-off 8, 26 pass, slack and electrical open); top SIGNOFF OPEN, 20 pass, nine rows open (top sign-off 5, on its routed repair) |
 
 ## Targets
