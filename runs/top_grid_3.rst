@@ -54,3 +54,8 @@ The top was built from the same floorplan (top route 6's synthesis and the parti
 The top routes clean for the first time. The placement is the same (19,661 cells, WNS +77.5 ps), and the tree and the timing at global route moved by a few tens of picoseconds with the wires. Not yet measured: the effect on the top's drop, which the fewer cuts can raise where a rail carries current to its strap (top sign-off 5 read 2.03% on VSS against 2.0%), and everything after detailed routing. The top's routed repair, touch-up, fix, final layout and sign-off of this layout are the next runs.
 
 The touch-up of top route 6's routed repair, an incremental route of 3,117 nets, went from 21,009 violations after its first pass to 31,385 after its second and was stopped.
+
+The routed repair of this layout (``make top-eco``, seven routing threads) read the extracted route at -38.1 ps setup and -38.4 ps hold, and its whole reroute ended with 1 violation, at WNS -7.7 ps and hold +2.1 ps::
+
+    eco: 1 violations
+    eco: WNS -7.7 ps, TNS -7.7 ps, hold WNS 2.1 ps
