@@ -6,8 +6,10 @@ SHELL := /bin/bash
 
 THREADS := 4
 ROUTE_THREADS := 8
-# the top's stages after its route, which follow the partition's last stage
-TOP_ECO_THREADS := 10
+# the top's detailed route and the stages after it, which follow the
+# partition's last stage and run alone
+TOP_ROUTE_THREADS := 14
+TOP_ECO_THREADS := 14
 export YOSYS_MAX_THREADS := $(THREADS)
 YOSYS := yosys -Q -T -q
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -199,7 +201,7 @@ $(TOP)/grt.odb: $(TOP)/grt.digest
 
 $(TOP)/routed.digest: $(TOP)/grt.odb $(TOP_FLOW) flow/scripts/detail_route.tcl
 $(TOP)/routed.odb: $(TOP)/routed.digest
-	$(call openroad_stage,qlg_top,detail_route,$(ROUTE_THREADS))
+	$(call openroad_stage,qlg_top,detail_route,$(TOP_ROUTE_THREADS))
 
 $(TOP)/eco.digest: $(TOP)/routed.odb $(QUAD_FINAL_LIBS) $(TOP_FLOW) flow/scripts/eco.tcl flow/scripts/eco_lib.tcl flow/scripts/extract.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_balance.tcl
 $(TOP)/eco.odb: $(TOP)/eco.digest

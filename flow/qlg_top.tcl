@@ -81,9 +81,12 @@ set pin_corner_avoidance 9.0
 # every 5.4 um. Pairs of that width every 2.7 um took 57%, and the router
 # then moved the feeds across the partitions off M7 (design review R7-1).
 # The pitch divides the column pitch of 129.12 um, so one set of pairs runs
-# unbroken over the partitions and the channels, with a pair centred on
-# each partition's middle. Pairs drawn over the partitions alone ended at
-# their input edges, across the wires to the input pins (top grid 4).
+# unbroken over the partitions and the channels, with each partition's
+# middle halfway between two pairs, so that every strap clears the
+# partitions' side edges by 0.635 um. Pairs drawn over the partitions alone
+# ended at their input edges, across the wires to the input pins (top grid
+# 4); a pair centred on each middle put a strap astride each side edge,
+# where the router shorted M6 wires to the partitions (clean build 3).
 set m7_pitch 2.69
 set m7_width 0.288
 set m7_spacing 0.224

@@ -78,9 +78,12 @@ if {$level_kind eq "partition"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-  # M7 pairs across the whole core, one centred on each partition's middle
-  # The pitch divides the column pitch, so every partition meets the same
-  # pairs, and no strap ends at a partition's edge.
+  # M7 pairs across the whole core, the partitions' middles halfway between
+  # two pairs. The pitch divides the column pitch, so every partition meets
+  # the same pairs, and no strap ends at a partition's edge. The partitions'
+  # side edges lie 0.31 um from a pair's centre when a pair is centred on
+  # their middles, so that a strap stands astride each edge; half a pitch
+  # further, every strap clears both side edges by 0.635 um.
   set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
   set pair_middle [expr {($m7_width + $m7_spacing) / 2}]
   set m7_offset ""
@@ -88,7 +91,7 @@ if {$level_kind eq "partition"} {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     set box [$inst getBBox]
     set middle [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
-    set offset [expr {round(1000 * fmod($middle - $core_x0 - $pair_middle, $m7_pitch)) / 1000.0}]
+    set offset [expr {round(1000 * fmod($middle + $m7_pitch / 2 - $core_x0 - $pair_middle, $m7_pitch)) / 1000.0}]
     if {$m7_offset eq ""} {
       set m7_offset $offset
     } elseif {abs($offset - $m7_offset) > 0.0005} {

@@ -93,7 +93,7 @@ The project needs these tools on the path: the `signoff` command, which is the p
 
 The checks' damaged inputs are made at run time from the real reports by `flat-timing-bad`, `power-scenarios-bad` and `check-targets-bad`, and the testbenches make their own stimulus, so the repository holds no test input as a file and needs no `tests/` folder.
 
-A stage reruns only when the content of its inputs changes. Every tool runs with four threads, detailed routing with eight and the top's stages after its detailed route with ten, so runs repeat exactly (the partition's earlier touch-ups and routing fixes ran on six or seven routing threads beside the top's runs, and top route 6 on seven beside the partition's, and each record says so). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
+A stage reruns only when the content of its inputs changes. Every tool runs with four threads, the partition's detailed routing and the stages after it with eight, and the top's detailed routing and the stages after it with fourteen, so runs repeat exactly (the partition's earlier touch-ups and routing fixes ran on six or seven routing threads beside the top's runs, and top route 6 on seven beside the partition's, and each record says so). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
 
 ## Layout of the repository
 
