@@ -193,7 +193,8 @@ set touchup_reroute all
 # first pass). The routed repair's whole route of top grid 3 read 1
 # violation, setup -7.7 ps and hold +2.1 ps, so the top hands that layout
 # to the routing fix, which moves only the cells at its violations and
-# routes their nets, and to the Vt-swap stage, which changes no wire.
+# routes their nets, and to the Vt-swap stage, which changes only the wires
+# of its delay cells.
 set touchup_repair 0
 set eco_slew_margin 10
 # The routed repair first brings the partitions' clock entries together on
@@ -219,8 +220,12 @@ set vt_eco_hold_cell HB4xp67_ASAP7_75t_R
 # The routing fix puts those delay cells on every endpoint under 15 ps of
 # hold ahead of its whole route, so that its route makes their nets; the
 # Vt-swap stage then adds them only where hold is under 5 ps, and routes
-# every net again if it does.
+# only their nets and their neighbors' (vt_eco_reroute changed). No stage
+# after it repairs timing: in top grid 5 its whole route of every signal
+# net for two delay cells took setup from +49.9 to -7.6 ps and hold from
+# -2.0 to -28.6 ps, and left an M5 spacing at partition 3's south edge.
 set fix_hold_cell HB4xp67_ASAP7_75t_R
 set fix_hold_margin 15.0
 set vt_eco_hold_cell_margin 5.0
+set vt_eco_reroute changed
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

@@ -382,7 +382,7 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 # under the margin and its setup slack stays above the setup margin (at
 # most four; a cell that breaks setup is taken out again). The delay
 # cells are legalized alone and their nets and their neighbors' are routed
-# again (every net, at a level that routes every net again), so at a level
+# again (every net, at a level that sets vt_eco_reroute all), so at a level
 # that sets it this stage changes wires. The routing fix puts delay cells
 # on the misses that it finds ahead of its own route (fix_hold_cell), and
 # this stage then adds them only under vt_eco_hold_cell_margin.
@@ -395,25 +395,34 @@ if {[info exists vt_eco_hold_cell] && $vt_eco_hold_cell ne ""} {
   set added [llength [add_hold_cells $vt_eco_hold_cell $vt_eco_hold_cell_margin $vt_eco_setup_margin vt_eco_hold]]
   puts "vt_eco: $added delay cells added"
   if {$added > 0} {
-    # a level whose incremental routes stall routes every signal net
-    # again (touchup_reroute all), keeping the clock wires of the cells
-    # that did not change
-    if {![info exists touchup_reroute]} {
-      set touchup_reroute changed
+    # The delay cells' nets and their neighbors' are routed again
+    # (vt_eco_reroute changed), or every signal net, keeping the clock
+    # wires of the cells that did not change (all). Unset, it follows the
+    # routing fix (touchup_reroute), and then routes only the changes.
+    if {[info exists vt_eco_reroute]} {
+      set reroute $vt_eco_reroute
+    } elseif {[info exists touchup_reroute]} {
+      set reroute $touchup_reroute
+    } else {
+      set reroute changed
     }
+    if {$reroute ni {all changed}} {
+      error "vt_eco: vt_eco_reroute is $reroute, not all or changed"
+    }
+    puts "vt_eco: routes again: $reroute"
     set_global_routing_layers
     global_route -start_incremental
     legalize_changes $before_cells 1
     set changed [changed_cells $before_cells]
     drop_routes $changed changed
-    if {$touchup_reroute eq "all"} {
+    if {$reroute eq "all"} {
       foreach inst [$block getInsts] {
         drop_cell_routes $inst 0
       }
     }
     clear_access_points [concat $changed [cells_beside $changed]]
     global_route -end_incremental -allow_congestion
-    if {$touchup_reroute eq "all"} {
+    if {$reroute eq "all"} {
       global_route -congestion_iterations $congestion_iterations -allow_congestion
     }
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
