@@ -228,4 +228,8 @@ set fix_hold_cell HB4xp67_ASAP7_75t_R
 set fix_hold_margin 15.0
 set vt_eco_hold_cell_margin 5.0
 set vt_eco_reroute changed
+# Pins whose slew no swap mends get a stronger driver or, behind a port, a
+# buffer halfway from the port (top sign-off 10: the test_mode buffer that
+# the routing fix moved 151 um from its port, 331 ps against 320).
+set vt_eco_slew_buffer BUFx8_ASAP7_75t_L
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

@@ -386,50 +386,128 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 # that sets it this stage changes wires. The routing fix puts delay cells
 # on the misses that it finds ahead of its own route (fix_hold_cell), and
 # this stage then adds them only under vt_eco_hold_cell_margin.
+set before_cells [cell_states]
+set added 0
+
+# slew that no swap mends: with vt_eco_slew_buffer set, each pin still over
+# the target whose net a cell drives gets that cell's strongest twin (the
+# same function and flavor, the widest drive of the name), and each pin
+# whose net a port drives gets a buffer of that cell halfway along the
+# straight line from the port. In top grid 5 the routing fix moved the
+# test_mode buffer wire4850 to its loads, 151 um from the port, and
+# sign-off read 331 ps at its input; an OR4x1 drove arriving[0] 84 um to
+# the fix's repeater beside its loads (326 ps).
+proc strongest_twin {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_(L|R|SL))$} $name match base tail]} {
+    return NULL
+  }
+  set pins [lsort [lmap term [[$inst getMaster] getMTerms] {$term getName}]]
+  set best NULL
+  set best_width [[$inst getMaster] getWidth]
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {![regexp "^${base}x\[0-9p\]+f?${tail}\$" $other]} continue
+      if {[lsort [lmap term [$master getMTerms] {$term getName}]] ne $pins} continue
+      if {[$master getWidth] > $best_width} {
+        set best $master
+        set best_width [$master getWidth]
+      }
+    }
+  }
+  return $best
+}
+if {[info exists vt_eco_slew_buffer] && $vt_eco_slew_buffer ne ""} {
+  unset_dont_use $vt_eco_slew_buffer
+  set resized 0
+  set buffered 0
+  set done_nets [dict create]
+  foreach pin_name [dict keys [slew_pins]] {
+    set pin [sta::find_pin $pin_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [dict exists $done_nets [$net getName]]} continue
+    dict set done_nets [$net getName] 1
+    set drivers [slew_drivers $pin_name]
+    if {[llength $drivers] == 1} {
+      set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+      if {[drives_clock $inst]} continue
+      set twin [strongest_twin $inst]
+      if {$twin eq "NULL"} {
+        puts "vt_eco: no stronger twin of [$inst getName] ([[$inst getMaster] getName]) for $pin_name"
+        continue
+      }
+      puts "vt_eco: [$inst getName] from [[$inst getMaster] getName] to [$twin getName] for $pin_name"
+      $inst swapMaster $twin
+      incr resized
+    } elseif {[llength $drivers] == 0 && [llength [$net getBTerms]] == 1} {
+      set port [lindex [$net getBTerms] 0]
+      set box [$port getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set mx [ord::dbu_to_microns [expr {($px + $x) / 2}]]
+      set my [ord::dbu_to_microns [expr {($py + $y) / 2}]]
+      set new [sta::sta_to_db_inst [insert_buffer -buffer_cell $vt_eco_slew_buffer -net [sta::find_net [$net getName]] \
+        -location [list $mx $my] -buffer_name vt_eco_slew]]
+      if {$new eq "NULL" || $new eq ""} {
+        error "vt_eco: no new buffer on [$net getName]"
+      }
+      puts [format "vt_eco: %s on %s at (%.2f, %.2f) um, halfway from port %s to %s" \
+        [$new getName] [$net getName] $mx $my [$port getName] $pin_name]
+      incr buffered
+    }
+  }
+  puts "vt_eco: $resized drivers resized and $buffered port buffers added for slew"
+  incr added [expr {$resized + $buffered}]
+  timing_summary "after the slew repair"
+}
+
 if {[info exists vt_eco_hold_cell] && $vt_eco_hold_cell ne ""} {
   source flow/scripts/clock_balance.tcl
   if {![info exists vt_eco_hold_cell_margin]} {
     set vt_eco_hold_cell_margin $vt_eco_hold_margin
   }
-  set before_cells [cell_states]
-  set added [llength [add_hold_cells $vt_eco_hold_cell $vt_eco_hold_cell_margin $vt_eco_setup_margin vt_eco_hold]]
-  puts "vt_eco: $added delay cells added"
-  if {$added > 0} {
-    # The delay cells' nets and their neighbors' are routed again
-    # (vt_eco_reroute changed), or every signal net, keeping the clock
-    # wires of the cells that did not change (all). Unset, it follows the
-    # routing fix (touchup_reroute), and then routes only the changes.
-    if {[info exists vt_eco_reroute]} {
-      set reroute $vt_eco_reroute
-    } elseif {[info exists touchup_reroute]} {
-      set reroute $touchup_reroute
-    } else {
-      set reroute changed
-    }
-    if {$reroute ni {all changed}} {
-      error "vt_eco: vt_eco_reroute is $reroute, not all or changed"
-    }
-    puts "vt_eco: routes again: $reroute"
-    set_global_routing_layers
-    global_route -start_incremental
-    legalize_changes $before_cells 1
-    set changed [changed_cells $before_cells]
-    drop_routes $changed changed
-    if {$reroute eq "all"} {
-      foreach inst [$block getInsts] {
-        drop_cell_routes $inst 0
-      }
-    }
-    clear_access_points [concat $changed [cells_beside $changed]]
-    global_route -end_incremental -allow_congestion
-    if {$reroute eq "all"} {
-      global_route -congestion_iterations $congestion_iterations -allow_congestion
-    }
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    set violations [route_changes $reports/vt_eco_drc.rpt $route_passes]
-    puts "vt_eco: $violations violations after the delay cells' route"
-    timing_summary "after the delay cells"
+  set cells [llength [add_hold_cells $vt_eco_hold_cell $vt_eco_hold_cell_margin $vt_eco_setup_margin vt_eco_hold]]
+  puts "vt_eco: $cells delay cells added"
+  incr added $cells
+}
+if {$added > 0} {
+  # The new and resized cells' nets and their neighbors' are routed again
+  # (vt_eco_reroute changed), or every signal net, keeping the clock
+  # wires of the cells that did not change (all). Unset, it follows the
+  # routing fix (touchup_reroute), and then routes only the changes.
+  if {[info exists vt_eco_reroute]} {
+    set reroute $vt_eco_reroute
+  } elseif {[info exists touchup_reroute]} {
+    set reroute $touchup_reroute
+  } else {
+    set reroute changed
   }
+  if {$reroute ni {all changed}} {
+    error "vt_eco: vt_eco_reroute is $reroute, not all or changed"
+  }
+  puts "vt_eco: routes again: $reroute"
+  set_global_routing_layers
+  global_route -start_incremental
+  legalize_changes $before_cells 1
+  set changed [changed_cells $before_cells]
+  drop_routes $changed changed
+  if {$reroute eq "all"} {
+    foreach inst [$block getInsts] {
+      drop_cell_routes $inst 0
+    }
+  }
+  clear_access_points [concat $changed [cells_beside $changed]]
+  global_route -end_incremental -allow_congestion
+  if {$reroute eq "all"} {
+    global_route -congestion_iterations $congestion_iterations -allow_congestion
+  }
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set violations [route_changes $reports/vt_eco_drc.rpt $route_passes]
+  puts "vt_eco: $violations violations after the route of its changes"
+  timing_summary "after the route"
 }
 
 require_wires vt_eco
