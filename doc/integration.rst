@@ -123,7 +123,7 @@ Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume
 
 Because the port budgets count from the mean arrival at the port registers, you must balance the clock of any neighbor that launches into the block or captures from it to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
 
-The latencies below come from the clock tree stages of the final layouts (quad route 5 and top route 6), which read the trees on a global route, and are earlier figures than those of clean build 2, whose top trunk routes on M6 and M7. Flat timing of clean build 2's final layouts (flat timing 8, on partition sign-off 13 and top sign-off 8) reads ``core_clk`` at 473.5 to 576.9 ps over every sink of both levels at SS and 309.1 to 420.1 ps at FF. Insertion is within its 600 ps, but the skew of 103.3 ps at SS and 111.0 ps at FF misses the 100 ps limit, because the 48 SRAM clock pins are the latest sinks (the registers alone spread over 89.8 and 84.9 ps). The partition's Vt-swap stage swapped five clock tree cells on subtractor 1's capture side to LVT, which delays that branch by a few picoseconds.
+The latencies below come from the partition's clock tree views (clean build 3) and the top's clock tree stage of the current layout (top grid 5), which read the trees on a global route, and from flat timing of the final layouts of both levels (flat timing 10, on partition sign-off 14 and top sign-off 10). Flat timing reads insertion within its 600 ps, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, which misses the 100 ps limit, because the partition's 48 SRAM clock pins are the latest sinks (the registers alone spread over 90.7 and 87.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -133,28 +133,32 @@ The latencies below come from the clock tree stages of the final layouts (quad r
      - FF (ps)
      - Source
    * - ``core_clk`` at the six partitions' clock pins
-     - 319.9 to 353.9
-     - 187.5 to 224.0
+     - 289.6 to 296.2
+     - 167.0 to 182.1
      - top clock tree stage
    * - partition clock pin to its registers and SRAM clock pins
      - 205.1 to 256.3
      - 132.5 to 169.8
      - partition clock tree views
    * - ``core_clk`` at the top's registers
-     - 549.8 to 588.3
-     - 312.3 to 368.6
+     - 500.5 to 529.0
+     - 286.3 to 314.5
      - top clock tree stage
+   * - ``core_clk`` at every sink of both levels, SRAM clock pins included
+     - 463.9 to 568.1 (skew 104.2)
+     - 298.0 to 411.2 (skew 113.2)
+     - flat timing 10
    * - ``core_clk`` at the registers of both levels
-     - 525.0 to 610.2 (skew 85.2)
-     - 312.3 to 393.8 (skew 81.5)
-     - top clock tree stage
+     - 463.9 to 554.6 (skew 90.7)
+     - 298.0 to 385.1 (skew 87.1)
+     - flat timing 10
 
-The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 5 (the routed repair of top route 4) finds the port-register spread within the 62.5 ps that it allows.
+The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 10 reads them at 488.5 ps and 115.0 ps at SS, with every port register within 15.0 ps and 6.4 ps of its mean, against the 62.5 ps and 125 ps that it allows.
 
 Power
 -----
 
-The top has no supply pins. Its M9 and M8 straps, 2.0 um wide in VDD and VSS pairs every 5 um, cover the whole outline, with M9 running north to south. Below them, M7 straps in pairs every 5.4 um join the partitions' grids, which end on M6. Place the bumps on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each with a landing of about 20 um on the M9 straps of its rail (four straps). That gives 32 bumps, mapped below by y (rows) and x (columns) in um from that corner.
+The top has no supply pins. Its M9 and M8 straps, 2.0 um wide in VDD and VSS pairs every 5 um, cover the whole outline, with M9 running north to south. Below them, M7 straps 0.288 um wide in VDD and VSS pairs every 2.69 um run unbroken over the whole core and join the partitions' grids, which end on M6. Each partition's middle lies halfway between two pairs, and every strap clears the partitions' side edges by 0.635 um. Place the bumps on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard, each with a landing of about 20 um on the M9 straps of its rail (four straps). That gives 32 bumps, mapped below by y (rows) and x (columns) in um from that corner.
 
 =========  ===  ===  ===  ===  ===  ===  ===  ===
 y \\ x     25   75   125  175  225  275  325  375
@@ -167,7 +171,7 @@ y \\ x     25   75   125  175  225  275  325  375
 
 The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. If you use another bump map, analyze it again, because the IR figures hold for this one only.
 
-The power and drop figures below come from the partition's sign-off 10 and the top's sign-off 5 (the layout of the top's routed repair), and from the project's own analysis at SS of the partition's sign-off-6 layout and the same top layout (power run 6, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
+The power and drop figures below come from partition sign-off 14 and top sign-off 10, and from the project's own analysis at SS of the same final layouts (power run 9, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
 
 .. list-table::
    :header-rows: 1
@@ -179,33 +183,33 @@ The power and drop figures below come from the partition's sign-off 10 and the t
    * - partition power over the bench's full-load window, TT
      - 42.7 mW
      -
-     - sign-off 10, partition
+     - partition sign-off 14
    * - partition static drop, TT
      - 0.368% on VDD and 0.327% on VSS
      - 0.4%
-     - sign-off 10, partition
+     - partition sign-off 14
    * - top static drop, TT
-     - 2.03% on VSS, 1.86% on VDD
+     - 1.644% on VDD (partition 4) and 1.629% on VSS (partition 1)
      - 2.0%
-     - top sign-off 7
+     - top sign-off 10
    * - standard-cell power of the whole block at full load, SS (SRAMs counted apart: 72.0 mW)
-     - 170.8 mW
+     - 171.5 mW
      -
-     - power run 6
+     - power run 9
    * - idle and two-quad power against full load, SS
-     - 4.97% and 36.70%
+     - 5.31% and 36.98%
      - 15% and 40%
-     - power run 6
-   * - project's own drop at full load, SS, on VDD and VSS
-     - partition 1.38% and 1.52%, top 2.12% and 2.30%
-     - partition 0.4%, top 2.0%
-     - power run 6
+     - power run 9
+   * - project's own drop at 1.25 times full load, SS, on VDD and VSS
+     - partition 2.053% and 2.069%, top 2.333% and 2.328%
+     -
+     - power run 9
    * - both levels at 1.25 times full load, SS
-     - 4.38% on VDD, 4.77% on VSS
+     - 4.386% on VDD, 4.397% on VSS
      - 3%
-     - power run 6
+     - power run 9
 
-Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power and feeds it through the top's grid from the bumps, so the two partition figures differ. Both miss 0.4%.
+Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power, with the activity of the RTL's registers propagated through the gates, and feeds it through the top's grid from the bumps, so the two partition figures differ. The project's analysis gives the multipliers' XOR trees far more transitions than a cycle allows (see the pending list), and its figures stand until the nets inside the arithmetic are annotated from a gate-level simulation.
 
 Reset sequence
 --------------
@@ -249,21 +253,23 @@ That covers all 48 partition chains, 8 in each partition. A lockup latch (DLLx1,
 
 Every flop inverts the shifted data, because ASAP7's scan flop (SDFH) has only an inverted output. The latches do not invert. The data that leaves a chain is its input inverted once for each flop in the chain. Generate patterns and simulate shift on the hand-off netlist, because the chains are stitched after placement and the RTL ties ``scan_out`` low.
 
-These chains were stitched by the placement stages of the current layouts. Each partition chain holds 532 or 533 flops and each top stripe 349 or 350.
+These chains were stitched by the placement stages of the current layouts, and ``make check-scan-final`` shifts each of them on the final databases. Each partition chain holds 532 or 533 flops, and the top stripes of chains 0 to 14 hold 348 or 349.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Flops in each
-   * - 0, 1, 2, 7, 8, 13
+   * - 0, 2, 8, 13
+     - 1,944
+   * - 1, 3, 6, 7, 9, 12
      - 1,945
-   * - 3, 6, 9, 12
-     - 1,946
-   * - 4, 5, 10, 11, 14
+   * - 5, 10
+     - 1,947
+   * - 4, 11, 14
      - 1,948
    * - 15
-     - 2,040, of which 91 are ``fab_clk`` registers
+     - 2,037, ending with the ``fab_clk`` registers
 
 Open items
 ----------
@@ -278,21 +284,18 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
      - Run
    * - partition timing margins
      - signed off (SIGNOFF PASS) with setup +5.2 ps at SS and hold +4.3 ps at FF, from a clean build; both margins were reached by Vt swaps of five clock tree cells on subtractor 1's capture side and of the writeback's hold paths, since the partition tree spreads by 30.7 ps against the subtractor path and 65.6 ps against the writeback's hold at FF. The partition's views carry this tree; a change of its tree reopens both
-     - partition sign-off 13 (clean build 2)
-   * - top routing, LVS and parasitics
-     - 0 violations and no short; 2 nets open (no wire), from the routing fix's repeaters to the scan inputs of partitions 0 and 1
-     - top sign-off 8
-   * - top register comparison with the RTL
-     - one register, ``force_on``, differs
-     - top sign-off 8
-   * - top static drop
-     - 2.03% on VSS against 2.0%
-     - top sign-off 8
+     - partition sign-off 14 (clean build 3)
+   * - top slew
+     - 2 pins over 320 ps at SS (331 ps at the input of the ``test_mode`` buffer ``wire4850``, 326 ps on ``arriving[0]``); the Vt-swap stage's slew repair mends both in the flow, and sign-off of that layout has not ended
+     - top sign-off 10
+   * - ``core_clk`` skew over every sink
+     - 104.2 ps at SS and 113.2 ps at FF against 100 ps; the partition's SRAM clock pins are the latest sinks
+     - flat timing 10
    * - SRAMs
      - 24 with six partitions, against 32 planned
      -
    * - drop at 1.25 times full load
-     - 4.69% on VDD and 4.93% on VSS against 3% in the project's own analysis
-     - power run 7
+     - 4.386% on VDD and 4.397% on VSS against 3% in the project's own analysis
+     - power run 9
 
-The top's DRC, slew, slack and clock checks pass in top sign-off 8, and flat timing 8 reads core clock insertion to 563.4 ps at SS (576.9 ps at the SRAM clock pins) and skew of 89.8 ps at SS and 84.9 ps at FF, within their limits, with no failing endpoint between the levels. Every open row of the top's last sign-off stands above and in the project's pending list with its figure.
+Top sign-off 10 passes every other check: setup +49.9 ps at SS, hold +10.2 ps at FF, routing, drc and lvs, the RTL comparison and the drop. Flat timing 10 meets setup and hold across the levels (+6.8 ps at SS, +4.3 ps at FF). Every open row stands above and in the project's pending list with its figure.

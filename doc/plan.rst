@@ -238,7 +238,7 @@ Power grid and IR drop
 
 A partition's grid has M1 rails and straps up to M6, and its supply pins are its M6 straps. The top adds M7 straps over the whole core, with a VDD and VSS pair every 2.69 um, and an M8 and M9 mesh of 2.0 um straps with a pair every 5 um, fed by bumps. Bumps are placed on a 50 um grid starting 25 um from the die's south-west corner, alternating VDD and VSS as a checkerboard. Each bump lands about 20 um on the M9 of its rail. Static IR drop is checked with each bump feeding the M9 straps of its rail along its whole landing. Sign-off draws the power of each partition at the middle of its M6 straps. The M7 pitch therefore sets how far that current runs on M6.
 
-With M7 pairs every 5.4 um everywhere, top sign-off 8 read 14.2 mV (2.03%) on VSS at the middle of partition 1, while the channel cells around that partition read 3 to 7 mV. Most of the drop therefore lies between the partition's M6 straps and the top's M7, and not in the M8 and M9 mesh. The M7 pairs therefore stand every 2.69 um, which doubles the crossings with the partition's M6 straps. The straps are 0.288 um wide and 0.224 um apart, so they take 30% of M7, against 28% for pairs of 0.544 um straps every 5.4 um. Pairs of that width every 2.7 um took 57%, and the global router then moved the feeds across the partitions off M7, which cost about 150 ps of setup at global route. The pitch divides the column pitch of 129.12 um (48 pitches), so every partition meets the same straps, and the straps run unbroken across the partitions' edges. Straps that end near a partition's input edge stand across the wires to its input pins, and the router can't reach those pins cleanly. Each partition's middle lies halfway between two pairs: its side edges, 61.56 um from its middle, then lie 1.035 and 1.655 um from the nearest pair's centre, and every strap clears them by 0.635 um. With a pair centred on the middle, a strap stood astride each side edge, and the router shorted M6 wires to the partitions there. With only the six partitions' power (42.7 mW each) on the top's grid, fed at the bumps, the drop at the middle of partition 1 falls from 14.2 to 9.2 mV on VSS, and the worst on VDD (partition 4) from 13.0 to 9.2 mV (``scripts/grid_drop.tcl`` on the power grid stage). The first figure equals sign-off's, because the channel cells draw little of the total. The expected drop at sign-off is therefore about 9.5 mV (1.4%).
+With M7 pairs every 5.4 um everywhere, top sign-off 8 read 14.2 mV (2.03%) on VSS at the middle of partition 1, while the channel cells around that partition read 3 to 7 mV. Most of the drop therefore lies between the partition's M6 straps and the top's M7, and not in the M8 and M9 mesh. The M7 pairs therefore stand every 2.69 um, which doubles the crossings with the partition's M6 straps. The straps are 0.288 um wide and 0.224 um apart, so they take 30% of M7, against 28% for pairs of 0.544 um straps every 5.4 um. Pairs of that width every 2.7 um took 57%, and the global router then moved the feeds across the partitions off M7, which cost about 150 ps of setup at global route. The pitch divides the column pitch of 129.12 um (48 pitches), so every partition meets the same straps, and the straps run unbroken across the partitions' edges. Straps that end near a partition's input edge stand across the wires to its input pins, and the router can't reach those pins cleanly. Each partition's middle lies halfway between two pairs: its side edges, 61.56 um from its middle, then lie 1.035 and 1.655 um from the nearest pair's centre, and every strap clears them by 0.635 um. With a pair centred on the middle, a strap stood astride each side edge, and the router shorted M6 wires to the partitions there. With only the six partitions' power (42.7 mW each) on the top's grid, fed at the bumps, the drop at the middle of partition 1 on VSS reads 14.2 mV with pairs every 5.4 um and 9.2 mV with a pair every 2.69 um centred on each middle, and 11.3 mV with the middles halfway between two pairs; the worst on VDD (partition 4) reads 13.0, 9.2 and 11.5 mV (``scripts/grid_drop.tcl`` on the power grid stage). Sign-off draws each partition's power at the middle of its M6 straps, which then carry it 1.345 um to the nearest pairs, so the position of the pairs against the middles moves that figure. The first figure equals sign-off's, because the channel cells draw little of the total. The expected drop at sign-off is therefore about 11.6 mV (1.7%), within the top's 2.0%.
 
 The specification allows 3% of the supply at 1.25 times full-load power, which is 2.4% at measured full load. The partition's grid gets 0.4% and the top grid 2.0%, because the drops of the two levels add. For IR analysis each SRAM is counted at 3.0 mW when active and 0.1 mW when disabled.
 

@@ -586,3 +586,13 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 0
      - partition 0; top 2 after detailed routing, 0 after the routed repair
      - partition 209,790 um of wire
+   * - top grid 5, top sign-off 10, flat timing 10, power run 9 (``top_grid_5.rst``)
+     - 132c283
+     - qlg_top
+     - the top again on clean build 3's partition with each partition's middle halfway between two M7 pairs; Vt-swap stage routing only its delay cells' nets; whole ``signoff run``: FAIL on 2 pins over the slew limit and on the pending rows of routing, drc and lvs, which nothing failed; flat timing skew 104.2 ps at SS and 113.2 ps at FF over every sink
+     - +49.9 at SS (sign-off); flat +6.8
+     - 0
+     - +10.2 at FF (sign-off); flat +4.3
+     - 0
+     - 0 in sign-off's routing, drc and lvs
+     - 390,240 um of wire

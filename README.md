@@ -2,24 +2,21 @@
 
 Castro-QLG is the fragment lane group of a GPU shader core. Its partitions (`qlg_quad`) each hold one 2x2 pixel quad of every warp slot and compute it with two FP32 FMA pipes, four 1R1W register banks, an operand collector and a derivative network. The top (`qlg_top`) broadcasts operations and attributes, gathers export and LOD beats, gates each partition's clock and serves a 32-bit AHB-Lite register port on an asynchronous fabric clock. It is built in ASAP7 for 800 MHz at SS (0.63 V, 100 C), with six partitions (`NUM_QUADS` = 6), 24 SRAMs and about 219,000 cells, on a die of 399.36 x 199.62 um.
 
-![qlg_top final layout of clean build 2, grid faint](runs/images/qlg_top_build2_final.png)
+![qlg_top final layout of top grid 5, grid faint](runs/images/qlg_top_grid5_final.png)
 
-The picture shows the whole top's final layout (clean build 2, top sign-off 8, flow of commit cd08861), drawn by `scripts/layout_image.py` with the grid faint: the six partitions with their cells by density and their register-file macros (green), the clock trunk (white) on M6 and M7 along the center channel to the three column taps, and the clock nets (cyan). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
+The picture shows the whole top's final layout (top grid 5, top sign-off 10, flow of commit 132c283), drawn by `scripts/layout_image.py` with the grid faint: the six partitions with their cells by density and their register-file macros (green), the clock trunk (white) on M6 and M7 along the center channel to the three column taps, and the clock nets (cyan). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Both levels were built again from an empty build folder (clean build 3, [runs/clean_build_3.rst](runs/clean_build_3.rst)) with two changes:
+Both levels were built from an empty build folder (clean build 3, [runs/clean_build_3.rst](runs/clean_build_3.rst)) with the mended reset handshake (commit e081d5a). A request used to fall on any acknowledge that was high, also one left from an earlier request or held by the unreset synchronizers from power-on, so two short reset pulses, or some power-on states, ended a reset, let the ports take an operation or a FORCE_ON write, and then reset the domain again. Each request now stays up for 20 ns after its pin was last low, longer than the loop's 11.25 ns, so that only its own acknowledge ends the reset. The top bench's `core_reset` and `fabric_reset` runs add 288 double pulses and 64 power-ups, and `make check-reset-handshake` runs 2,048 power-ups from every start state of the handshake's flops. The old reset control failed 12, 4 and 716 of them, the mended one none. Partition sign-off 14 (`make signoff-quad`) reads SIGNOFF PASS with 29 checks passing: setup +5.2 ps at SS, hold +4.3 ps at FF and the drop at 0.368% on VDD and 0.327% on VSS at 42.7 mW.
 
-- The reset handshake (commit e081d5a). A request used to fall on any acknowledge that was high, also one left from an earlier request or held by the unreset synchronizers from power-on, so two short reset pulses, or some power-on states, ended a reset, let the ports take an operation or a FORCE_ON write, and then reset the domain again. Each request now stays up for 20 ns after its pin was last low, longer than the loop's 11.25 ns, so that only its own acknowledge ends the reset. The top bench's `core_reset` and `fabric_reset` runs add 288 double pulses and 64 power-ups, and `make check-reset-handshake` runs 2,048 power-ups from every start state of the handshake's flops. The old reset control failed 12, 4 and 716 of them, the mended one none.
-- The top's grid (commit 66fc976). One set of M7 pairs every 2.69 um, which divides the column pitch, runs unbroken over the partitions and the channels with a pair at every partition's middle. Top grid 4's pairs ended at the partitions' input edges, where all of top sign-off 9's routing, lvs and drc misses lay.
+The top was then built again on that partition (top grid 5, [runs/top_grid_5.rst](runs/top_grid_5.rst)). Its M7 pairs, one set every 2.69 um over the whole core, now stand with each partition's middle halfway between two pairs (commit 9542367), so that no strap stands astride a partition's side edge, where clean build 3's routing fix shorted ten M6 wires. Sign-off's routing, drc and lvs find no violation on the new layout. Top sign-off 10 (flow of 132c283) failed only on two pins at 331 and 326 ps of slew against 320 ps, both on wires that the routing fix had made long, and on the pending rows of routing, drc and lvs, which nothing failed any more and which are removed: setup +49.9 ps at SS, hold +10.2 ps at FF and the drop at 1.644% on VDD and 1.629% on VSS against 2.0%. The Vt-swap stage now gives such a pin a stronger driver or a buffer halfway from its port, and routes only its changes (commit 5623f2e). Run on the same routing fix, that put a buffer on `test_mode` and an OR4x2 on `arriving[0]`, and no pin was left over the target; sign-off of that layout has not ended yet.
 
-The partition's flow is that of top grid 4 and gave clean build 2's figures at every stage. Partition sign-off 14 (`make signoff-quad`) reads SIGNOFF PASS with 29 checks passing: setup +5.2 ps at SS, hold +4.3 ps at FF and the drop at 0.368% on VDD and 0.327% on VSS at 42.7 mW.
+Flat timing 10 of both levels on the layouts of partition sign-off 14 and top sign-off 10 meets setup and hold at SS and FF (setup +6.8 ps at SS, hold +4.3 ps at FF), and reads `core_clk` insertion up to 568.1 ps at SS, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, a miss: the registers alone spread over 90.7 and 87.1 ps, and the partition's 48 SRAM clock pins are the latest sinks (up to 568.1 ps at SS against 554.6 ps for the latest register).
 
-The top's routes now end clean where top grid 4's failed: detailed routing left 2 violations (165 in top grid 4) and the routed repair's whole reroute none, with setup -23.5 ps and hold -6.2 ps and the partitions' clock entries within 19.6 ps of each other (37.7 ps in top grid 4). The routing fix's whole route then ended with 11 violations: one M5 spacing at partition 4's south edge and ten M6 shorts just inside the east edge of partitions 2 and 5, where the M7 pair nearest that edge puts its VSS strap astride it, and 22 after its repeaters' route. Pairs shifted about 0.4 um off the partitions' middles would clear every side edge, and that has not been tried.
-
-Open: the top's routing at the east column's edges and its sign-off on this layout, flat timing with skew over every `core_clk` sink, SRAM clock pins included (flat timing 8 on clean build 2 read 103.3 ps at SS and 111.0 ps at FF over every sink), the drop at 1.25 times full load, the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. The figures of this section come from commit 2eb7e02 ([runs/clean_build_3.rst](runs/clean_build_3.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
+Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. The figures of this section come from commits 2eb7e02 (partition) and 132c283 (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
@@ -29,8 +26,8 @@ Open: the top's routing at the east column's edges and its sign-off on this layo
 | testbenches | top 12 runs, 288 double reset pulses and 64 power-ups among them, and partition 6 runs, all pass; 2,048 power-ups from every start state of the reset handshake (`make check-reset-handshake`) |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1%, in CI |
-| flow | both levels from an empty build folder (clean build 3, flow of 66fc976); the top's layout reached its routing fix |
-| sign-off | partition SIGNOFF PASS (partition sign-off 14, 29 pass); top not run on clean build 3 (top sign-off 9 on top grid 4 failed routing, lvs and drc at the partitions' input edges) |
+| flow | both levels from an empty build folder (clean build 3, flow of 2eb7e02), and the top again on the shifted M7 grid (top grid 5, flow of 132c283) |
+| sign-off | partition SIGNOFF PASS (partition sign-off 14, 29 pass); top SIGNOFF FAIL on 2 pins over the slew limit alone (top sign-off 10, 25 pass; routing, drc and lvs failed only on their pending rows, now removed) |
 
 ## Targets
 
@@ -43,37 +40,37 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
 | partition utilization | 54% | 54.5% at the floorplan, 60% at sign-off | quad route 3, sign-off 6 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
-| core clock insertion | at most 600 ps | 569.2 ps at SS to the latest register and 582.7 ps to the latest SRAM clock pin | flat timing 9, targets 8 (f102395) |
-| core clock skew | at most 100 ps over every `core_clk` sink | 103.3 ps at SS and 111.0 ps at FF over every sink on clean build 2 (miss; the registers alone 89.8 and 84.9 ps), the SRAM clock pins the latest sinks; not measured on clean build 3 | flat timing 8 (cd08861) |
-| SLVT cells | at most 28% | partition 16.4% on its final database (check-gating-vt-final, clean build 3); 9.4% over both levels at placement on clean build 2 | clean build 3 (2eb7e02), `check-gating-vt` 7 |
-| flops behind clock gates | at least 92% | partition 95.0% on its final database (clean build 3); 94.8% over both levels at placement on clean build 2 | clean build 3 (2eb7e02), `check-gating-vt` 7 |
-| idle power | at most 15% of full load | 5.37% at SS | power run 7 on clean build 2 (cd08861) |
-| two-quad power | at most 40% of full load | 36.97% at SS | power run 8 (f102395) |
-| SRAM enables in idle partitions | stay low | 0 in every figure of the idle and two-quad scenarios | power run 7 (cd08861) |
-| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.368% on VDD and 0.327% on VSS at 42.7 mW; top 1.336% on VDD and 1.320% on VSS on top grid 4 | partition sign-off 14 (clean build 3), top sign-off 9 (f102395) |
-| IR drop at 1.25 times full load | 3% for both levels | 3.94% on VDD and 3.92% on VSS by the project's own analysis (miss; its activity is high in the multipliers, see signoff/pending) | power run 8, targets 8 (f102395) |
+| core clock insertion | at most 600 ps | 568.1 ps at SS to the latest sink, an SRAM clock pin (554.6 ps to the latest register) | flat timing 10 (132c283) |
+| core clock skew | at most 100 ps over every `core_clk` sink | 104.2 ps at SS and 113.2 ps at FF over every sink (miss; the registers alone 90.7 and 87.1 ps), the SRAM clock pins the latest sinks | flat timing 10 (132c283) |
+| SLVT cells | at most 28% | 15.6% over both levels on their final databases (partition 16.4%, top 9.7%) | `check-gating-vt-final` on top sign-off 10's layout (132c283) |
+| flops behind clock gates | at least 92% | 94.8% over both levels on their final databases (partition 95.0%, top 94.0%) | `check-gating-vt-final` on top sign-off 10's layout (132c283) |
+| idle power | at most 15% of full load | 5.31% at SS | power run 9 (132c283) |
+| two-quad power | at most 40% of full load | 36.98% at SS | power run 9 (132c283) |
+| SRAM enables in idle partitions | stay low | 0 in every figure of the idle and two-quad scenarios | power run 9 (132c283) |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.368% on VDD and 0.327% on VSS at 42.7 mW; top 1.644% on VDD and 1.629% on VSS | partition sign-off 14 (2eb7e02), top sign-off 10 (132c283) |
+| IR drop at 1.25 times full load | 3% for both levels | 4.386% on VDD and 4.397% on VSS by the project's own analysis (miss; its activity is high in the multipliers, see signoff/pending) | power run 9 (132c283) |
 | setup, partition | no negative slack | +5.2 ps at SS | partition sign-off 14, clean build 3 |
 | hold, partition | no negative slack | +4.3 ps at FF | partition sign-off 14, clean build 3 |
-| setup and hold, top | no negative slack | +29.3 ps at SS and +10.4 ps at FF; flat timing of both levels -9.6 ps at SS (miss) | top sign-off 9, flat timing 9 (f102395) |
+| setup and hold, top | no negative slack | +49.9 ps at SS and +10.2 ps at FF; flat timing of both levels +6.8 ps at SS and +4.3 ps at FF | top sign-off 10, flat timing 10 (132c283) |
 | routing, partition | no violation | 0, with LVS and DRC clean | partition sign-off 14, clean build 3 |
-| routing, top | no violation | clean build 3: 2 router violations after detailed routing, 0 after the routed repair; top sign-off 9 (top grid 4): 361 router violations, 6 shorts and 52 DRC markers at the partitions' input edges | clean build 3 (66fc976), top sign-off 9 (f102395) |
+| routing, top | no violation | sign-off's routing, drc and lvs find none | top sign-off 10 (132c283) |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
-| scan | every chain shifts | 16 top chains through 48 partition chains, 1,944 to 2,033 flops each with 49 lockup latches, and the partition's 8 chains of 532 to 533, shift exactly as reported on the placed netlists; the partition's 8 chains shift on its final database, through 1,660 buffers and hold cells | `check-scan` 7 on clean build 2 (cd08861); `check-scan-final` on clean build 3's partition (2eb7e02) |
+| scan | every chain shifts | 16 top chains through 48 partition chains, 1,944 to 2,037 flops each with 49 lockup latches, and the partition's 8 chains of 532 to 533, shift exactly as reported on the final databases | `check-scan-final` on clean build 3's partition (2eb7e02) and top sign-off 10's layout (132c283) |
 | no unknown control output after reset | | none: every control output of the top and its partitions is known after reset | `check-reset-x` 5 on the RTL |
 
 ## Power and IR maps
 
-Power run 7 (`make power-scenarios`, standard cells at SS, on clean build 2's final layouts of both levels, flow of cd08861) gives the block 172.0 mW of standard-cell power at full load, every bank of every partition reading and writing, with the SRAMs counted apart at 72.0 mW. Idle reads 5.37% of that and two quads 36.95%, and the SRAM enables of the idle partitions stay at zero. The maps show the project's own static drop at 1.25 times full load (figures in [runs/reports/power_scenarios.txt](runs/reports/power_scenarios.txt)). It reads the partition far higher than sign-off does (2.02% and 2.04% at 1.25 times full load, against sign-off's 0.368% and 0.327% at full load), and the difference between the two analyses has not been traced.
+Power run 9 (`make power-scenarios`, standard cells at SS, on the final layouts of partition sign-off 14 and top sign-off 10, flow of 132c283) gives the block 171.5 mW of standard-cell power at full load, every bank of every partition reading and writing, with the SRAMs counted apart at 72.0 mW. Idle reads 5.31% of that and two quads 36.98%, and the SRAM enables of the idle partitions stay at zero. The maps show the project's own static drop at 1.25 times full load (figures in [runs/reports/power_scenarios.txt](runs/reports/power_scenarios.txt)). It reads the partition far higher than sign-off does (2.05% and 2.07% at 1.25 times full load, against sign-off's 0.368% and 0.327% at full load), because it propagates the RTL's register activity through the multipliers' gates (see signoff/pending).
 
 | | VDD | VSS |
 |---|---|---|
-| partition (2.02% and 2.04% at 1.25 times full load) | ![partition VDD drop](runs/images/ir_qlg_quad_VDD.png) | ![partition VSS drop](runs/images/ir_qlg_quad_VSS.png) |
-| top (2.66% and 2.88%) | ![top VDD drop](runs/images/ir_qlg_top_VDD.png) | ![top VSS drop](runs/images/ir_qlg_top_VSS.png) |
+| partition (2.053% and 2.069% at 1.25 times full load) | ![partition VDD drop](runs/images/ir_qlg_quad_VDD.png) | ![partition VSS drop](runs/images/ir_qlg_quad_VSS.png) |
+| top (2.333% and 2.328%) | ![top VDD drop](runs/images/ir_qlg_top_VDD.png) | ![top VSS drop](runs/images/ir_qlg_top_VSS.png) |
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench`, `--only lock,design,coverage` and `--only mutants` on both levels, the reset handshake from every power-on state (`make check-reset-handshake`), the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. A run of commit 2eb7e02 from a clean clone with an empty HOME passed all ten steps in 2,513 s with one step at a time, beside the top's routed repair.
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench`, `--only lock,design,coverage` and `--only mutants` on both levels, the reset handshake from every power-on state (`make check-reset-handshake`), the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. A run of commit 9542367 from a clean clone with an empty HOME passed all ten steps in 2,364 s with one step at a time, beside the top's detailed route and routed repair.
 
 The project needs these tools on the path: the `signoff` command, which is the project's sign-off and whose verdict SIGNOFF PASS alone counts as signed off, Yosys with `read_slang`, OpenROAD with its `sta`, KLayout with its Python module, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
@@ -93,7 +90,7 @@ The project needs these tools on the path: the `signoff` command, which is the p
 
 The checks' damaged inputs are made at run time from the real reports by `flat-timing-bad`, `power-scenarios-bad` and `check-targets-bad`, and the testbenches make their own stimulus, so the repository holds no test input as a file and needs no `tests/` folder.
 
-A stage reruns only when the content of its inputs changes. Every tool runs with four threads, the partition's detailed routing and the stages after it with eight, and the top's detailed routing and the stages after it with fourteen, so runs repeat exactly (the partition's earlier touch-ups and routing fixes ran on six or seven routing threads beside the top's runs, and top route 6 on seven beside the partition's, and each record says so). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
+Every stage of both layouts, the ECO stages included, runs from make, and no patch or script outside the flow edits a layout. A stage reruns only when the content of its inputs changes. Every tool runs with four threads, the partition's detailed routing and the stages after it with eight, and the top's detailed routing and the stages after it with fourteen, so runs repeat exactly (the partition's earlier touch-ups and routing fixes ran on six or seven routing threads beside the top's runs, and top route 6 on seven beside the partition's, and each record says so). No stage script may be edited while a run of it is in progress: OpenROAD reads its script line by line.
 
 ## Layout of the repository
 
