@@ -123,7 +123,7 @@ Drive ``core_clk`` at 800 MHz and ``fab_clk`` at 400 MHz. The constraints assume
 
 Because the port budgets count from the mean arrival at the port registers, you must balance the clock of any neighbor that launches into the block or captures from it to that arrival. Sign-off requires the clock of every port register to arrive within 5% of the period from that mean, which is 62.5 ps for ``core_clk``.
 
-The latencies below come from the partition's clock tree views (clean build 3) and the top's clock tree stage of the current layout (top grid 5), which read the trees on a global route, and from flat timing of the final layouts of both levels (flat timing 10, on partition sign-off 14 and top sign-off 10). Flat timing reads insertion within its 600 ps, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, which misses the 100 ps limit, because the partition's 48 SRAM clock pins are the latest sinks (the registers alone spread over 90.7 and 87.1 ps).
+The latencies below come from the partition's clock tree views (clean build 3) and the top's clock tree stage of the current layout (top grid 5), which read the trees on a global route, and from flat timing of the final layouts of both levels (flat timing 11, on partition sign-off 14 and top sign-off 11). Flat timing reads insertion within its 600 ps, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, which misses the 100 ps limit, because the partition's 48 SRAM clock pins are the latest sinks (the registers alone spread over 90.7 and 87.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -147,13 +147,13 @@ The latencies below come from the partition's clock tree views (clean build 3) a
    * - ``core_clk`` at every sink of both levels, SRAM clock pins included
      - 463.9 to 568.1 (skew 104.2)
      - 298.0 to 411.2 (skew 113.2)
-     - flat timing 10
+     - flat timing 11
    * - ``core_clk`` at the registers of both levels
      - 463.9 to 554.6 (skew 90.7)
      - 298.0 to 385.1 (skew 87.1)
-     - flat timing 10
+     - flat timing 11
 
-The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 10 reads them at 488.5 ps and 115.0 ps at SS, with every port register within 15.0 ps and 6.4 ps of its mean, against the 62.5 ps and 125 ps that it allows.
+The mean arrivals of ``core_clk`` and ``fab_clk`` at the port registers, which a neighbor balances to, are reported by the top's sign-off. Top sign-off 11 reads them at 488.5 ps and 115.0 ps at SS, with every port register within 15.0 ps and 6.4 ps of its mean, against the 62.5 ps and 125 ps that it allows.
 
 Power
 -----
@@ -171,7 +171,7 @@ y \\ x     25   75   125  175  225  275  325  375
 
 The specification allows a static drop of 3% of the supply for both levels together at 1.25 times full-load power, which is 2.4% at full load. The partition's grid has 0.4% of it and the top's grid 2.0%, because the drops of the two levels add (*Castro-QLG specification*, section "Power grid and IR drop"). The analysis feeds each bump along its whole landing and counts each SRAM at 3.0 mW when enabled and 0.1 mW when not. If you use another bump map, analyze it again, because the IR figures hold for this one only.
 
-The power and drop figures below come from partition sign-off 14 and top sign-off 10, and from the project's own analysis at SS of the same final layouts (power run 9, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
+The power and drop figures below come from partition sign-off 14 and top sign-off 11, and from the project's own analysis at SS of the same final layouts (power run 10, the same figures as power run 9 on top sign-off 10's layout, ``runs/reports/power_scenarios.txt``, maps in ``runs/images/ir_*.png``).
 
 .. list-table::
    :header-rows: 1
@@ -191,23 +191,23 @@ The power and drop figures below come from partition sign-off 14 and top sign-of
    * - top static drop, TT
      - 1.644% on VDD (partition 4) and 1.629% on VSS (partition 1)
      - 2.0%
-     - top sign-off 10
+     - top sign-off 11
    * - standard-cell power of the whole block at full load, SS (SRAMs counted apart: 72.0 mW)
      - 171.5 mW
      -
-     - power run 9
+     - power run 10
    * - idle and two-quad power against full load, SS
      - 5.31% and 36.98%
      - 15% and 40%
-     - power run 9
+     - power run 10
    * - project's own drop at 1.25 times full load, SS, on VDD and VSS
      - partition 2.053% and 2.069%, top 2.333% and 2.328%
      -
-     - power run 9
+     - power run 10
    * - both levels at 1.25 times full load, SS
      - 4.386% on VDD, 4.397% on VSS
      - 3%
-     - power run 9
+     - power run 10
 
 Sign-off reads the partition at TT with ideal supplies on its pins, while the project's own analysis reads it at SS power, with the activity of the RTL's registers propagated through the gates, and feeds it through the top's grid from the bumps, so the two partition figures differ. The project's analysis gives the multipliers' XOR trees far more transitions than a cycle allows (see the pending list), and its figures stand until the nets inside the arithmetic are annotated from a gate-level simulation.
 
@@ -285,17 +285,14 @@ These items stand open at hand-off, each with the figure that sign-off or the pr
    * - partition timing margins
      - signed off (SIGNOFF PASS) with setup +5.2 ps at SS and hold +4.3 ps at FF, from a clean build; both margins were reached by Vt swaps of five clock tree cells on subtractor 1's capture side and of the writeback's hold paths, since the partition tree spreads by 30.7 ps against the subtractor path and 65.6 ps against the writeback's hold at FF. The partition's views carry this tree; a change of its tree reopens both
      - partition sign-off 14 (clean build 3)
-   * - top slew
-     - 2 pins over 320 ps at SS (331 ps at the input of the ``test_mode`` buffer ``wire4850``, 326 ps on ``arriving[0]``); the Vt-swap stage's slew repair mends both in the flow, and sign-off of that layout has not ended
-     - top sign-off 10
    * - ``core_clk`` skew over every sink
      - 104.2 ps at SS and 113.2 ps at FF against 100 ps; the partition's SRAM clock pins are the latest sinks
-     - flat timing 10
+     - flat timing 11
    * - SRAMs
      - 24 with six partitions, against 32 planned
      -
    * - drop at 1.25 times full load
      - 4.386% on VDD and 4.397% on VSS against 3% in the project's own analysis
-     - power run 9
+     - power run 10
 
-Top sign-off 10 passes every other check: setup +49.9 ps at SS, hold +10.2 ps at FF, routing, drc and lvs, the RTL comparison and the drop. Flat timing 10 meets setup and hold across the levels (+6.8 ps at SS, +4.3 ps at FF). Every open row stands above and in the project's pending list with its figure.
+Both levels are signed off (SIGNOFF PASS): the partition in partition sign-off 14 and the top in top sign-off 11, with setup +49.9 ps at SS, hold +10.2 ps at FF and the drop at 1.644% on VDD and 1.629% on VSS. Flat timing 11 of both levels meets setup and hold across the levels (+6.8 ps at SS, +4.3 ps at FF). Every open row stands above and in the project's pending list with its figure.

@@ -596,3 +596,13 @@ Each row is one run of a level's flow. Slack is at SS with 5% derates and 35 ps 
      - 0
      - 0 in sign-off's routing, drc and lvs
      - 390,240 um of wire
+   * - top grid 5, top sign-off 11, flat timing 11, power run 10 (``top_grid_5.rst``)
+     - 5623f2e
+     - qlg_top
+     - the Vt-swap stage again with its slew repair (a BUFx8 on ``test_mode``, an OR4x2 on ``arriving[0]``); whole ``signoff run``: **SIGNOFF PASS** (29 passed); flat timing skew 104.2 ps at SS and 113.2 ps at FF over every sink
+     - +49.9 at SS (sign-off); flat +6.8
+     - 0
+     - +10.2 at FF (sign-off); flat +4.3
+     - 0
+     - 0
+     - 390,236 um of wire

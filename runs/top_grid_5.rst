@@ -77,8 +77,22 @@ Sign-off's routing check looked again at the tiles of the router's markers and f
 
 Neither has a driver that a Vt swap can strengthen. The Vt-swap stage now gives each pin still over the target a stronger twin of its driver, or a buffer halfway from a port that drives it, before its route (``vt_eco_slew_buffer``, commit 5623f2e). Run on the same routing fix, it put ``vt_eco_slew9615`` (BUFx8) at (75.53, 188.99) um on ``test_mode`` and resized ``_047_`` to OR4x2, which left no pin over the target.
 
+Vt-swap stage, third run, and top sign-off 11
+---------------------------------------------
+
+The third run (flow of 5623f2e, started 08:56 beside the last steps on top sign-off 10's layout) made the same swaps and delay cells, the buffer and the resize, and routed their nets and their neighbors'. The route stopped on the same three pins without an access point and ended with 391 router violations in the north channel; the stage read setup +49.9 ps, hold +10.2 ps and no pin over the slew target (09:56). The final stage and views ended at 09:59.
+
+Top sign-off 11 (``make signoff-top``, ``signoff run -j 8``, 29 minutes, with ``--record``)::
+
+    figures: ... synth_cells=14826 die_area_um2=79720 core_area_um2=78389 cell_area_um2=4258.7 wire_length_um=3.9024e+05 power_mw=262.42 period_ns=1.25 setup_slack_ns=0.049883 hold_slack_ns=0.010178 timed_endpoints=25893 exceptions=11 excepted_endpoints=652 max_delays_ns=11.25 fma_per_quad_cycle=2
+    SIGNOFF PASS qlg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst slew is 297.7 ps against 320 ps, and the drop 1.644% on VDD and 1.629% on VSS. Sign-off's routing check looked again at the tiles of the router's markers and found no violation, and drc and lvs found none.
+
+On the same layout, ``make check-scan-top-final`` and ``make check-gating-vt-final`` pass with top sign-off 10's figures, power run 10 gives power run 9's figures (it fails on the drop at 1.25 times full load, the listed miss), and flat timing 11 gives flat timing 10's figures, all listed above. ``make check-targets`` (targets 9) ran on top sign-off 10's layout; ``make handoff`` and ``make signoff`` as one command were not run on these layouts.
+
 Project checks on the layout of top sign-off 10: ``make check-scan-top-final`` shifts all 16 top chains (1,944 to 2,037 cycles) exactly as reported, and ``make check-gating-vt-final`` counts 94.0% of the top's flops gated and 9.7% of its cells SLVT (both levels 94.8% and 15.6%). Power run 9 (``make power-scenarios``) reads 171.5 mW of standard-cell power at full load, idle at 5.31% and two quads at 36.98% of it, no SRAM enable in an idle partition, and both levels at 1.25 times full load at 4.386% on VDD and 4.397% on VSS against 3% (partition 2.053% and 2.069%, top 2.333% and 2.328%), a miss, up from 3.94% and 3.92% on top grid 4 because the top's share rose with the M7 pairs off the partitions' middles.
 
 .. image:: images/qlg_top_grid5_final.png
 
-The final layout of top sign-off 10, drawn by ``scripts/layout_image.py`` with the grid faint.
+The final layout of top sign-off 11, drawn by ``scripts/layout_image.py`` with the grid faint.

@@ -4,7 +4,7 @@ Castro-QLG is the fragment lane group of a GPU shader core. Its partitions (`qlg
 
 ![qlg_top final layout of top grid 5, grid faint](runs/images/qlg_top_grid5_final.png)
 
-The picture shows the whole top's final layout (top grid 5, top sign-off 10, flow of commit 132c283), drawn by `scripts/layout_image.py` with the grid faint: the six partitions with their cells by density and their register-file macros (green), the clock trunk (white) on M6 and M7 along the center channel to the three column taps, and the clock nets (cyan). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
+The picture shows the whole top's final layout (top grid 5, top sign-off 11, flow of commit 5623f2e), drawn by `scripts/layout_image.py` with the grid faint: the six partitions with their cells by density and their register-file macros (green), the clock trunk (white) on M6 and M7 along the center channel to the three column taps, and the clock nets (cyan). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
@@ -12,11 +12,11 @@ The design is not signed off, and release 1.0 has not been made. RTL freeze is d
 
 Both levels were built from an empty build folder (clean build 3, [runs/clean_build_3.rst](runs/clean_build_3.rst)) with the mended reset handshake (commit e081d5a). A request used to fall on any acknowledge that was high, also one left from an earlier request or held by the unreset synchronizers from power-on, so two short reset pulses, or some power-on states, ended a reset, let the ports take an operation or a FORCE_ON write, and then reset the domain again. Each request now stays up for 20 ns after its pin was last low, longer than the loop's 11.25 ns, so that only its own acknowledge ends the reset. The top bench's `core_reset` and `fabric_reset` runs add 288 double pulses and 64 power-ups, and `make check-reset-handshake` runs 2,048 power-ups from every start state of the handshake's flops. The old reset control failed 12, 4 and 716 of them, the mended one none. Partition sign-off 14 (`make signoff-quad`) reads SIGNOFF PASS with 29 checks passing: setup +5.2 ps at SS, hold +4.3 ps at FF and the drop at 0.368% on VDD and 0.327% on VSS at 42.7 mW.
 
-The top was then built again on that partition (top grid 5, [runs/top_grid_5.rst](runs/top_grid_5.rst)). Its M7 pairs, one set every 2.69 um over the whole core, now stand with each partition's middle halfway between two pairs (commit 9542367), so that no strap stands astride a partition's side edge, where clean build 3's routing fix shorted ten M6 wires. Sign-off's routing, drc and lvs find no violation on the new layout. Top sign-off 10 (flow of 132c283) failed only on two pins at 331 and 326 ps of slew against 320 ps, both on wires that the routing fix had made long, and on the pending rows of routing, drc and lvs, which nothing failed any more and which are removed: setup +49.9 ps at SS, hold +10.2 ps at FF and the drop at 1.644% on VDD and 1.629% on VSS against 2.0%. The Vt-swap stage now gives such a pin a stronger driver or a buffer halfway from its port, and routes only its changes (commit 5623f2e). Run on the same routing fix, that put a buffer on `test_mode` and an OR4x2 on `arriving[0]`, and no pin was left over the target; sign-off of that layout has not ended yet.
+The top was then built again on that partition (top grid 5, [runs/top_grid_5.rst](runs/top_grid_5.rst)). Its M7 pairs, one set every 2.69 um over the whole core, now stand with each partition's middle halfway between two pairs (commit 9542367), so that no strap stands astride a partition's side edge, where clean build 3's routing fix shorted ten M6 wires. The Vt-swap stage now routes only the nets of the cells that it adds (commit 132c283), and gives each pin whose slew no swap mends a stronger driver or a buffer halfway from its port (commit 5623f2e). Top sign-off 11 (`make signoff-top` on the layout of 5623f2e) reads **SIGNOFF PASS** with 29 checks passing: setup +49.9 ps at SS, hold +10.2 ps at FF, routing, drc and lvs clean, and the drop at 1.644% on VDD and 1.629% on VSS against 2.0%. Top sign-off 10, on the layout before the slew repair, had failed only on two pins at 331 and 326 ps against 320 ps and on the pending rows of routing, drc and lvs, which nothing failed any more and which are removed.
 
-Flat timing 10 of both levels on the layouts of partition sign-off 14 and top sign-off 10 meets setup and hold at SS and FF (setup +6.8 ps at SS, hold +4.3 ps at FF), and reads `core_clk` insertion up to 568.1 ps at SS, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, a miss: the registers alone spread over 90.7 and 87.1 ps, and the partition's 48 SRAM clock pins are the latest sinks (up to 568.1 ps at SS against 554.6 ps for the latest register).
+Flat timing 11 of both levels on the layouts of partition sign-off 14 and top sign-off 11 (and flat timing 10 on top sign-off 10, with the same figures) meets setup and hold at SS and FF (setup +6.8 ps at SS, hold +4.3 ps at FF), and reads `core_clk` insertion up to 568.1 ps at SS, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, a miss: the registers alone spread over 90.7 and 87.1 ps, and the partition's 48 SRAM clock pins are the latest sinks (up to 568.1 ps at SS against 554.6 ps for the latest register).
 
-Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. The figures of this section come from commits 2eb7e02 (partition) and 132c283 (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
+Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. Both levels are now signed off. `make signoff` was not run as one command: its steps ran one by one, and `make handoff` was not run on these layouts. The figures of this section come from commits 2eb7e02 (partition) and 5623f2e (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
@@ -26,8 +26,8 @@ Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.3
 | testbenches | top 12 runs, 288 double reset pulses and 64 power-ups among them, and partition 6 runs, all pass; 2,048 power-ups from every start state of the reset handshake (`make check-reset-handshake`) |
 | mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1%, in CI |
-| flow | both levels from an empty build folder (clean build 3, flow of 2eb7e02), and the top again on the shifted M7 grid (top grid 5, flow of 132c283) |
-| sign-off | partition SIGNOFF PASS (partition sign-off 14, 29 pass); top SIGNOFF FAIL on 2 pins over the slew limit alone (top sign-off 10, 25 pass; routing, drc and lvs failed only on their pending rows, now removed) |
+| flow | both levels from an empty build folder (clean build 3, flow of 2eb7e02), and the top again on the shifted M7 grid (top grid 5, flow of 5623f2e) |
+| sign-off | partition SIGNOFF PASS (partition sign-off 14, 29 pass); top SIGNOFF PASS (top sign-off 11, 29 pass) |
 
 ## Targets
 
@@ -40,23 +40,23 @@ Each figure names its run (records under [runs/](runs/runs.rst)) and the commit 
 | read to derivative result written | 12 cycles | 11, or 12 when deferred | bench `latency`, CI of 4534c8b |
 | partition utilization | 54% | 54.5% at the floorplan, 60% at sign-off | quad route 3, sign-off 6 |
 | top channels | at most 12 um | 12.0 um, gaps 6.0 um | `check-floorplan`, CI of 4534c8b |
-| core clock insertion | at most 600 ps | 568.1 ps at SS to the latest sink, an SRAM clock pin (554.6 ps to the latest register) | flat timing 10 (132c283) |
-| core clock skew | at most 100 ps over every `core_clk` sink | 104.2 ps at SS and 113.2 ps at FF over every sink (miss; the registers alone 90.7 and 87.1 ps), the SRAM clock pins the latest sinks | flat timing 10 (132c283) |
-| SLVT cells | at most 28% | 15.6% over both levels on their final databases (partition 16.4%, top 9.7%) | `check-gating-vt-final` on top sign-off 10's layout (132c283) |
-| flops behind clock gates | at least 92% | 94.8% over both levels on their final databases (partition 95.0%, top 94.0%) | `check-gating-vt-final` on top sign-off 10's layout (132c283) |
-| idle power | at most 15% of full load | 5.31% at SS | power run 9 (132c283) |
-| two-quad power | at most 40% of full load | 36.98% at SS | power run 9 (132c283) |
-| SRAM enables in idle partitions | stay low | 0 in every figure of the idle and two-quad scenarios | power run 9 (132c283) |
-| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.368% on VDD and 0.327% on VSS at 42.7 mW; top 1.644% on VDD and 1.629% on VSS | partition sign-off 14 (2eb7e02), top sign-off 10 (132c283) |
-| IR drop at 1.25 times full load | 3% for both levels | 4.386% on VDD and 4.397% on VSS by the project's own analysis (miss; its activity is high in the multipliers, see signoff/pending) | power run 9 (132c283) |
+| core clock insertion | at most 600 ps | 568.1 ps at SS to the latest sink, an SRAM clock pin (554.6 ps to the latest register) | flat timing 11 (5623f2e), flat timing 10 (132c283) the same |
+| core clock skew | at most 100 ps over every `core_clk` sink | 104.2 ps at SS and 113.2 ps at FF over every sink (miss; the registers alone 90.7 and 87.1 ps), the SRAM clock pins the latest sinks | flat timing 11 (5623f2e), flat timing 10 (132c283) the same |
+| SLVT cells | at most 28% | 15.6% over both levels on their final databases (partition 16.4%, top 9.7%) | `check-gating-vt-final` on top sign-off 11's layout (5623f2e) |
+| flops behind clock gates | at least 92% | 94.8% over both levels on their final databases (partition 95.0%, top 94.0%) | `check-gating-vt-final` on top sign-off 11's layout (5623f2e) |
+| idle power | at most 15% of full load | 5.31% at SS | power run 10 (5623f2e), power run 9 (132c283) the same |
+| two-quad power | at most 40% of full load | 36.98% at SS | power run 10 (5623f2e), power run 9 (132c283) the same |
+| SRAM enables in idle partitions | stay low | 0 in every figure of the idle and two-quad scenarios | power run 10 (5623f2e), power run 9 (132c283) the same |
+| static IR drop | 0.4% partition, 2.0% top | sign-off: partition 0.368% on VDD and 0.327% on VSS at 42.7 mW; top 1.644% on VDD and 1.629% on VSS | partition sign-off 14 (2eb7e02), top sign-off 11 (5623f2e) |
+| IR drop at 1.25 times full load | 3% for both levels | 4.386% on VDD and 4.397% on VSS by the project's own analysis (miss; its activity is high in the multipliers, see signoff/pending) | power run 10 (5623f2e), power run 9 (132c283) the same |
 | setup, partition | no negative slack | +5.2 ps at SS | partition sign-off 14, clean build 3 |
 | hold, partition | no negative slack | +4.3 ps at FF | partition sign-off 14, clean build 3 |
-| setup and hold, top | no negative slack | +49.9 ps at SS and +10.2 ps at FF; flat timing of both levels +6.8 ps at SS and +4.3 ps at FF | top sign-off 10, flat timing 10 (132c283) |
+| setup and hold, top | no negative slack | +49.9 ps at SS and +10.2 ps at FF; flat timing of both levels +6.8 ps at SS and +4.3 ps at FF | top sign-off 11, flat timing 11 (5623f2e) |
 | routing, partition | no violation | 0, with LVS and DRC clean | partition sign-off 14, clean build 3 |
-| routing, top | no violation | sign-off's routing, drc and lvs find none | top sign-off 10 (132c283) |
+| routing, top | no violation | 0, with LVS and DRC clean | top sign-off 11 (5623f2e) |
 | cells | about 221,000 | 219,256 after the clock trees on the earlier layouts; 32,045 a partition after its tree now | quad route 2, quad route 3 |
 | SRAMs | 32 | 24 with six partitions (miss) | |
-| scan | every chain shifts | 16 top chains through 48 partition chains, 1,944 to 2,037 flops each with 49 lockup latches, and the partition's 8 chains of 532 to 533, shift exactly as reported on the final databases | `check-scan-final` on clean build 3's partition (2eb7e02) and top sign-off 10's layout (132c283) |
+| scan | every chain shifts | 16 top chains through 48 partition chains, 1,944 to 2,037 flops each with 49 lockup latches, and the partition's 8 chains of 532 to 533, shift exactly as reported on the final databases | `check-scan-final` on clean build 3's partition (2eb7e02) and top sign-off 11's layout (5623f2e) |
 | no unknown control output after reset | | none: every control output of the top and its partitions is known after reset | `check-reset-x` 5 on the RTL |
 
 ## Power and IR maps
