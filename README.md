@@ -8,15 +8,15 @@ The picture shows the whole top's final layout (top grid 5, top sign-off 11, flo
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+Both levels read SIGNOFF PASS, but the design misses three of its targets (skew over every `core_clk` sink, the drop at 1.25 times full load and the SRAM count), and release 1.0 has not been made. RTL freeze is declared at commit 74a7633, with the outline that the specification's 54% utilization gives: a partition of 123.12 x 81.81 um and a die of 399.36 x 199.62 um. After the freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Both levels were built from an empty build folder (clean build 3, [runs/clean_build_3.rst](runs/clean_build_3.rst)) with the mended reset handshake (commit e081d5a). A request used to fall on any acknowledge that was high, also one left from an earlier request or held by the unreset synchronizers from power-on, so two short reset pulses, or some power-on states, ended a reset, let the ports take an operation or a FORCE_ON write, and then reset the domain again. Each request now stays up for 20 ns after its pin was last low, longer than the loop's 11.25 ns, so that only its own acknowledge ends the reset. The top bench's `core_reset` and `fabric_reset` runs add 288 double pulses and 64 power-ups, and `make check-reset-handshake` runs 2,048 power-ups from every start state of the handshake's flops. The old reset control failed 12, 4 and 716 of them, the mended one none. Partition sign-off 14 (`make signoff-quad`) reads SIGNOFF PASS with 29 checks passing: setup +5.2 ps at SS, hold +4.3 ps at FF and the drop at 0.368% on VDD and 0.327% on VSS at 42.7 mW.
 
-The top was then built again on that partition (top grid 5, [runs/top_grid_5.rst](runs/top_grid_5.rst)). Its M7 pairs, one set every 2.69 um over the whole core, now stand with each partition's middle halfway between two pairs (commit 9542367), so that no strap stands astride a partition's side edge, where clean build 3's routing fix shorted ten M6 wires. The Vt-swap stage now routes only the nets of the cells that it adds (commit 132c283), and gives each pin whose slew no swap mends a stronger driver or a buffer halfway from its port (commit 5623f2e). Top sign-off 11 (`make signoff-top` on the layout of 5623f2e) reads **SIGNOFF PASS** with 29 checks passing: setup +49.9 ps at SS, hold +10.2 ps at FF, routing, drc and lvs clean, and the drop at 1.644% on VDD and 1.629% on VSS against 2.0%. Top sign-off 10, on the layout before the slew repair, had failed only on two pins at 331 and 326 ps against 320 ps and on the pending rows of routing, drc and lvs, which nothing failed any more and which are removed.
+The top was then built again on that partition (top grid 5, [runs/top_grid_5.rst](runs/top_grid_5.rst)). Its M7 pairs, one set every 2.69 um over the whole core, now stand with each partition's middle halfway between two pairs (commit 9542367), so that no strap stands astride a partition's side edge, where clean build 3's routing fix shorted ten M6 wires. The Vt-swap stage now routes only the nets of the cells that it adds (commit 132c283), and gives each pin whose slew no swap mends a stronger driver or a buffer halfway from its port (commit 5623f2e). Top sign-off 11 (`make signoff-top` on the layout of 5623f2e, whose stages before the Vt-swap stage ran with the settings of 9542367; the later commits add settings that only the Vt-swap stage reads, and a build of 5623f2e from an empty folder has not been run) reads **SIGNOFF PASS** with 29 checks passing: setup +49.9 ps at SS, hold +10.2 ps at FF, routing, drc and lvs clean, and the drop at 1.644% on VDD and 1.629% on VSS against 2.0%. Top sign-off 10, on the layout before the slew repair, had failed only on two pins at 331 and 326 ps against 320 ps and on the pending rows of routing, drc and lvs, which nothing failed any more and which are removed.
 
 Flat timing 11 of both levels on the layouts of partition sign-off 14 and top sign-off 11 (and flat timing 10 on top sign-off 10, with the same figures) meets setup and hold at SS and FF (setup +6.8 ps at SS, hold +4.3 ps at FF), and reads `core_clk` insertion up to 568.1 ps at SS, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, a miss: the registers alone spread over 90.7 and 87.1 ps, and the partition's 48 SRAM clock pins are the latest sinks (up to 568.1 ps at SS against 554.6 ps for the latest register).
 
-Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. Both levels are now signed off. `make signoff` was not run as one command: its steps ran one by one, and `make handoff` was not run on these layouts. The figures of this section come from commits 2eb7e02 (partition) and 5623f2e (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
+Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. `make signoff` was not run as one command: its steps ran one by one, and `make handoff` was not run on these layouts. The figures of this section come from commits 2eb7e02 (partition) and 5623f2e (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
