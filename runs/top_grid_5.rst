@@ -89,7 +89,7 @@ Top sign-off 11 (``make signoff-top``, ``signoff run -j 8``, 29 minutes, with ``
 
 The worst slew is 297.7 ps against 320 ps, and the drop 1.644% on VDD and 1.629% on VSS. Sign-off's routing check looked again at the tiles of the router's markers and found no violation, and drc and lvs found none.
 
-On the same layout, ``make check-scan-top-final`` and ``make check-gating-vt-final`` pass with top sign-off 10's figures, power run 10 gives power run 9's figures (it fails on the drop at 1.25 times full load, the listed miss), and flat timing 11 gives flat timing 10's figures, all listed above. ``make check-targets`` (targets 9) ran on top sign-off 10's layout; ``make handoff`` and ``make signoff`` as one command were not run on these layouts.
+On the same layout, ``make check-scan-top-final`` and ``make check-gating-vt-final`` pass with top sign-off 10's figures, power run 10 gives power run 9's figures (it fails on the drop at 1.25 times full load, the listed miss), and flat timing 11 gives flat timing 10's figures, all listed above. ``make check-targets`` gives the same three misses on both layouts (targets 9 and 10: the skew at SS and at FF and the drop at 1.25 times full load), and ``make handoff`` wrote all 24 views of both levels (PASS). ``make signoff`` as one command was not run: its steps ran one by one.
 
 Project checks on the layout of top sign-off 10: ``make check-scan-top-final`` shifts all 16 top chains (1,944 to 2,037 cycles) exactly as reported, and ``make check-gating-vt-final`` counts 94.0% of the top's flops gated and 9.7% of its cells SLVT (both levels 94.8% and 15.6%). Power run 9 (``make power-scenarios``) reads 171.5 mW of standard-cell power at full load, idle at 5.31% and two quads at 36.98% of it, no SRAM enable in an idle partition, and both levels at 1.25 times full load at 4.386% on VDD and 4.397% on VSS against 3% (partition 2.053% and 2.069%, top 2.333% and 2.328%), a miss, up from 3.94% and 3.92% on top grid 4 because the top's share rose with the M7 pairs off the partitions' middles.
 

@@ -16,7 +16,7 @@ The top was then built again on that partition (top grid 5, [runs/top_grid_5.rst
 
 Flat timing 11 of both levels on the layouts of partition sign-off 14 and top sign-off 11 (and flat timing 10 on top sign-off 10, with the same figures) meets setup and hold at SS and FF (setup +6.8 ps at SS, hold +4.3 ps at FF), and reads `core_clk` insertion up to 568.1 ps at SS, but skew over every sink of 104.2 ps at SS and 113.2 ps at FF, a miss: the registers alone spread over 90.7 and 87.1 ps, and the partition's 48 SRAM clock pins are the latest sinks (up to 568.1 ps at SS against 554.6 ps for the latest register).
 
-Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. `make signoff` was not run as one command: its steps ran one by one, and `make handoff` was not run on these layouts. The figures of this section come from commits 2eb7e02 (partition) and 5623f2e (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
+Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.386% and 4.397% in power run 9), the SRAM count (24 against 32) and the two listed mutants. Not run: the release run, `signoff run --release` and the release notes. `make signoff` was not run as one command: its steps ran one by one on these layouts, `make handoff` among them (24 views, PASS), and `make check-targets` (targets 10) misses the skew at SS and FF and the drop at 1.25 times full load. The figures of this section come from commits 2eb7e02 (partition) and 5623f2e (top) ([runs/clean_build_3.rst](runs/clean_build_3.rst), [runs/top_grid_5.rst](runs/top_grid_5.rst)), and earlier results are recorded under [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
