@@ -865,6 +865,41 @@ module qlg_quad_tb;
     wait_idle("after reset");
     check_slots(8'h03);
     wait_idle("reset read-back");
+    run_deferred_resets();
+  endtask
+
+  // A reset at each of twelve successive cycles of a stream in which every
+  // DERIV is followed at once by an FMA that writes the bank of one of its
+  // rows, so that the resets meet DERIV rows deferred by a cycle. A row still
+  // deferred at the reset is lost with it, so stat_retired does not pulse
+  // for it after the reset.
+  task automatic run_deferred_resets();
+    op_t op;
+    int base;
+    for (int offset = 0; offset < 12; offset++) begin
+      source.forget();
+      fill_slots(8'h02);
+      wait_idle("deferred rows before a reset");
+      base = ops_sent;
+      for (int i = 0; i < 64; i++) begin
+        op = arith_op(OP_DERIV, 3'd1, 5'(8 * ((i / 2) % 4)), 6'd9, 6'd2, 6'd7);
+        op.deriv = 2'($urandom);
+        if (i % 2 == 1) begin
+          op.op_class = OP_FMA;
+          op.dst = 5'(8 * ((i / 2) % 4) + 4 + (i / 16) % 2);
+        end
+        enqueue(op);
+      end
+      wait (ops_sent >= base + 24);
+      wait_cycles(offset);
+      reset_for(2);
+      wait_cycles(30);
+    end
+    source.forget();
+    fill_slots(8'h03);
+    wait_idle("after the resets of deferred rows");
+    check_slots(8'h03);
+    wait_idle("deferred rows read-back");
   endtask
 
   initial begin

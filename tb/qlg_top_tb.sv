@@ -1786,6 +1786,7 @@ module qlg_top_tb;
     read_status(status);
     if (status[15:0] !== 16'h2400) fail($sformatf("STATUS %h when idle after the reset pulse, expected 2400", status));
     run_reset_races();
+    run_deferred_resets();
   endtask
 
   // One access of a sweep: FORCE_ON or HOLDOFF written, STATUS or RETIRED read
@@ -1868,6 +1869,39 @@ module qlg_top_tb;
     end
   endtask
 
+  // A core reset at each of twelve successive cycles of a stream in which
+  // every DERIV is followed at once by an FMA that writes the bank of one of
+  // its rows, so that the resets meet DERIV rows deferred by a cycle. A row
+  // still deferred when the partition's reset arrives is lost with it, and
+  // RETIRED then counts nothing from before the reset.
+  task automatic run_deferred_resets();
+    op_t op;
+    int base;
+    for (int offset = 0; offset < 12; offset++) begin
+      // the reset races accept no operation, so progress counts from here
+      last_progress = cycle;
+      source.forget();
+      fill_slots(8'h02, 8'hFF);
+      wait_idle("deferred rows before a core reset");
+      base = ops_accepted;
+      for (int i = 0; i < 64; i++) begin
+        op = arith_op(OP_DERIV, 8'hFF, 3'd1, 5'(8 * ((i / 2) % 4)), 6'd9, 6'd2, 6'd7);
+        op.deriv = 2'($urandom);
+        if (i % 2 == 1) begin
+          op.op_class = OP_FMA;
+          op.dst = 5'(8 * ((i / 2) % 4) + 4 + (i / 16) % 2);
+        end
+        enqueue(op);
+      end
+      wait (ops_accepted >= base + 24);
+      wait_cycles(offset);
+      pulse_core_reset(2);
+      wait (model_was_reset && !core_window);
+      wait_cycles(24);
+      check_retired($sformatf("core reset %0d cycles into a stream of deferred DERIV rows", offset));
+    end
+  endtask
+
   // Fabric reset alone in mid-traffic
   task automatic test_fabric_reset();
     logic [31:0] status;
@@ -1933,6 +1967,7 @@ module qlg_top_tb;
     check_retired("fabric reset read-back");
     if (retired_total == 0) fail("bench error: no operation counted");
     run_test_mode();
+    run_nested_resets();
   endtask
 
   // Test mode with scan off: resets come straight from the pins and the
@@ -1977,6 +2012,71 @@ module qlg_top_tb;
     check_slots(8'h02, 8'hFF, 31);
     wait_idle("after test mode");
     check_retired("after test mode");
+  endtask
+
+  // A core reset inside a fabric reset, and a fabric reset inside a core
+  // reset, each with a write to the core as the last access before it
+  // The core then starts again from FORCE_ON and HOLDOFF 0, as the fabric
+  // copies do: an idle partition is gated, and no hold-off keeps a clock
+  // running after an operation.
+  task automatic run_nested_resets();
+    logic [31:0] status;
+    longint accepted_at;
+    for (int trial = 0; trial < 4; trial++) begin
+      bit core_inside;
+      bit holdoff_last;
+      string what;
+      core_inside = trial < 2;
+      holdoff_last = trial % 2 == 1;
+      if (core_inside) what = "core reset inside a fabric reset";
+      else what = "fabric reset inside a core reset";
+      if (holdoff_last) what = {what, " after a HOLDOFF write"};
+      else what = {what, " after a FORCE_ON write"};
+      if (holdoff_last) begin
+        expect_write(ADDR_FORCE_ON, 32'h0000_0000, OKAY, what);
+        expect_write(ADDR_HOLDOFF, 32'h0000_00FF, OKAY, what);
+      end else begin
+        expect_write(ADDR_HOLDOFF, 32'h0000_0000, OKAY, what);
+        expect_write(ADDR_FORCE_ON, 32'h0000_00FF, OKAY, what);
+      end
+      wait_cycles(20);
+      if (core_inside) begin
+        @(posedge fab_clk);
+        #(fab_period * 0.61);
+        fab_rst_n = 1'b0;
+        repeat (3) @(posedge fab_clk);
+        pulse_core_reset(4);
+        wait (model_was_reset && !core_window);
+        wait_cycles(40);
+        @(posedge fab_clk);
+        #(fab_period * 0.61);
+        fab_rst_n = 1'b1;
+      end else begin
+        @(posedge core_clk);
+        #(core_period * 0.37);
+        core_rst_n = 1'b0;
+        wait_cycles(3);
+        pulse_fabric_reset(4);
+        wait_cycles(40);
+        @(posedge core_clk);
+        #(core_period * 0.37);
+        core_rst_n = 1'b1;
+      end
+      wait (model_was_reset && !core_window && !fab_window);
+      expect_read(ADDR_FORCE_ON, 32'd0, '1, OKAY, {what, ": FORCE_ON"});
+      expect_read(ADDR_HOLDOFF, 32'd0, 32'hFF, OKAY, {what, ": HOLDOFF"});
+      wait_cycles(30);
+      read_status(status);
+      if (status[15:0] !== 16'h0000) fail($sformatf("STATUS %h when idle after a %s, expected 0000", status, what));
+      enqueue(arith_op(OP_FMA, 8'h08, 3'd2, 5'd12, 6'h20, 6'h20, 6'h20));
+      wait (op_queue.size() == 0 && !op_valid);
+      accepted_at = cycle;
+      wait_cycles(80);
+      read_status(status);
+      if (status[11] !== 1'b0) fail($sformatf("STATUS %h %0d cycles after an operation that followed a %s, expected partition 3 gated", status, cycle - accepted_at, what));
+      wait_idle(what);
+      check_retired(what);
+    end
   endtask
 
   // Register map and responses
