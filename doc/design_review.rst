@@ -33,7 +33,7 @@ The specification (*Castro-QLG specification*) was reviewed twice against the re
      - FORCE_ON and HOLDOFF are set and the core alone is reset. The core's copies clear while AHB still reads the old values, and a write during a long core reset waits for an acknowledge held in reset, so the bus hangs or the write is lost.
      - high
      - Each domain's reset reaches the other, both ends of every handshake idle while either is in reset, core-side accesses during a core reset end with ERROR, and the fabric side sends every control register again when the core leaves reset.
-     - runs ``core_reset`` and ``fabric_reset``: a write during the other domain's reset, read-back after it, an access in the first cycle after each reset
+     - runs ``core_reset`` and ``fabric_reset``: a write during the other domain's reset, read-back after it, an access in the first cycle after each reset; run ``fabric_reset``: a core reset inside a fabric reset and the reverse, each after a FORCE_ON or HOLDOFF write, then both registers, STATUS and HOLDOFF's effect checked
    * - DR-5
      - FMA B reads R5 five operations after FMA A writes it. An interlock that holds B until A leaves the pipeline makes every dependent pair lose a cycle, and the measured latency becomes 10.
      - high
@@ -43,7 +43,7 @@ The specification (*Castro-QLG specification*) was reviewed twice against the re
      - DERIV R4 writes banks 0 and 1 at edge 12 and the next FMA, R8, needs bank 0 at 11 and bank 1 at 12. One issue slot is then lost.
      - medium
      - DERIV writes at edge 11 and defers a row whose bank is taken to 12. ATTR beats ride the FMA pipe and write at 9 and 10.
-     - run ``latency``: a mixed FMA, DERIV and ATTR stream with no lost slot
+     - run ``latency``: a mixed FMA, DERIV and ATTR stream with no lost slot; run ``core_reset`` and the partition's ``reset`` run: a core reset at each of 12 successive cycles of a stream of deferred rows, with no retirement counted for a row that the reset loses
    * - DR-7
      - An LOD in slot 2 with mask 0x81 sends beats from quads 0 and 7 in either order, and the texture unit can't tell them apart, nor two slots' LODs.
      - medium
