@@ -24,8 +24,8 @@ Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.3
 | reference model | exact arithmetic, 0 mismatches against an exact rational reference on 500,000 vectors |
 | RTL | complete, `NUM_QUADS` = 6, frozen, constant pipeline bits removed |
 | testbenches | top 12 runs, 288 double reset pulses, 64 power-ups, 12 core resets into a stream of deferred DERIV rows and four nested core and fabric resets among them, and partition 6 runs, all pass; 2,048 power-ups from every start state of the reset handshake (`make check-reset-handshake`) |
-| mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 (two survivors, listed, that a proof and directed cases show can't be seen at the ports); two one-line faults outside the draw, a lost reset of the deferred DERIV row's flag and a synchronizer that resets to ones, which every run of 03b2880 passed, fail the reset cases added in a9dc1ed ([runs/bench_reset_cases.rst](runs/bench_reset_cases.rst)) |
-| coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1%, in CI |
+| mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 in the CI of a9dc1ed (two survivors, listed, that a proof and directed cases show can't be seen at the ports); two one-line faults outside the draw, a lost reset of the deferred DERIV row's flag and a synchronizer that resets to ones, which every run of 03b2880 passed, fail the reset cases added in a9dc1ed ([runs/bench_reset_cases.rst](runs/bench_reset_cases.rst)) |
+| coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1%, in the CI of a9dc1ed |
 | flow | both levels from an empty build folder (clean build 3, flow of 2eb7e02), and the top again on the shifted M7 grid (top grid 5, flow of 5623f2e) |
 | sign-off | partition SIGNOFF PASS (partition sign-off 14, 29 pass); top SIGNOFF PASS (top sign-off 11, 29 pass) |
 
@@ -70,7 +70,7 @@ Power run 9 (`make power-scenarios`, standard cells at SS, on the final layouts 
 
 ## Running it
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench`, `--only lock,design,coverage` and `--only mutants` on both levels, the reset handshake from every power-on state (`make check-reset-handshake`), the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. A run of commit 9542367 from a clean clone with an empty HOME passed all ten steps in 2,364 s with one step at a time, beside the top's detailed route and routed repair.
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run --only lock,design,bench`, `--only lock,design,coverage` and `--only mutants` on both levels, the reset handshake from every power-on state (`make check-reset-handshake`), the partition's flow through its clock tree, the top's through its power grid, `signoff run --early` on both levels, and the floorplan check. It ends with a line `N passed, N failed`. A run of commit a9dc1ed from a clean clone with an empty HOME passed all ten steps in 2,593 s with one step at a time; its mutant draws and coverage give the figures of the status table.
 
 The project needs these tools on the path: the `signoff` command, which is the project's sign-off and whose verdict SIGNOFF PASS alone counts as signed off, Yosys with `read_slang`, OpenROAD with its `sta`, KLayout with its Python module, Verilator, Icarus Verilog and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts. Point `build/` at a scratch folder before a long run, since the flow writes there.
 
