@@ -1,7 +1,7 @@
 Bench reset cases: resets that meet deferred DERIV rows, and nested resets
 =========================================================================
 
-Two one-line faults, outside the draw of sign-off's mutant check, passed every bench run of commit 03b2880. Commit a9dc1ed adds the cases that catch them. No RTL changed.
+Two one-line faults, outside the draw of sign-off's mutant check, pass the reset runs of commit 03b2880's benches (the runs below; the other runs of those benches were not run with them). Commit a9dc1ed adds the cases that catch them. No RTL changed.
 
 .. list-table::
    :header-rows: 1

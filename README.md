@@ -24,7 +24,7 @@ Open: the skew over every `core_clk` sink, the drop at 1.25 times full load (4.3
 | reference model | exact arithmetic, 0 mismatches against an exact rational reference on 500,000 vectors |
 | RTL | complete, `NUM_QUADS` = 6, frozen, constant pipeline bits removed |
 | testbenches | top 12 runs, 288 double reset pulses, 64 power-ups, 12 core resets into a stream of deferred DERIV rows and four nested core and fabric resets among them, and partition 6 runs, all pass; 2,048 power-ups from every start state of the reset handshake (`make check-reset-handshake`) |
-| mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 in the CI of a9dc1ed (two survivors, listed, that a proof and directed cases show can't be seen at the ports); two one-line faults outside the draw, a lost reset of the deferred DERIV row's flag and a synchronizer that resets to ones, which every run of 03b2880 passed, fail the reset cases added in a9dc1ed ([runs/bench_reset_cases.rst](runs/bench_reset_cases.rst)) |
+| mutants | top 30 of 30 and 20 of 20, partition 30 of 30 and 18 of 20 in the CI of a9dc1ed (two survivors, listed, that a proof and directed cases show can't be seen at the ports); two one-line faults outside the draw, a lost reset of the deferred DERIV row's flag and a synchronizer that resets to ones, which pass the reset runs of 03b2880's benches, fail the reset cases added in a9dc1ed ([runs/bench_reset_cases.rst](runs/bench_reset_cases.rst)) |
 | coverage | partition 99.7% of lines and 99.0% of branches, top 99.6% and 99.1%, in the CI of a9dc1ed |
 | flow | both levels from an empty build folder (clean build 3, flow of 2eb7e02), and the top again on the shifted M7 grid (top grid 5, flow of 5623f2e) |
 | sign-off | partition SIGNOFF PASS (partition sign-off 14, 29 pass); top SIGNOFF PASS (top sign-off 11, 29 pass) |
